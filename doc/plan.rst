@@ -1,0 +1,521 @@
+DRQ slice plan
+==============
+
+The DRQ slice sits between one GEMM core's 32 x 32 output-stationary INT8 array and the core's
+writeback staging buffer. Each slice owns eight column lanes, so four slices drain a core and the
+chip holds 64 of them. The slice takes the array's diagonal INT32 drain, sums K-splits in SRAM,
+requantizes finished rows to INT8 and writes them back column-major in blocks of 8 x 8 bytes. It is
+closed as one flat ASAP7 hard macro, top module ``drq``, with about 50,000 cells and nine SRAM
+macros. Ports, registers and their behaviour are specified in the DRQ slice interface. This plan is
+the rest of the specification, covering how the slice is built, clocked and laid out.
+
+The design is one flat level. There are no hardened partitions, so timing is signed off on the
+whole macro at once and no flat-timing script across a hierarchy is needed.
+
+Targets
+-------
+
+These are the specification's limits. The sign-off configuration holds the same figures.
+
+==========================================  =====================================================
+Target                                      Limit
+==========================================  =====================================================
+``core_clk``                                937.5 ps, setup uncertainty 28 ps, hold 8 ps
+``apb_clk``                                 10 ns, asynchronous to ``core_clk``
+Shift mode                                  both clocks at 10 ns
+Setup                                       SS, 0.63 V, 100 C, with 5% OCV
+Hold                                        SS and FF
+SLVT cells                                  at most 35% of cells, LVT unrestricted
+Starting utilization                        53%
+Static IR drop                              within 3% per rail
+Accumulate loop                             one cycle, each lane's loop in its own path group
+Latency                                     at most 10 cycles, without stalls, from the registered
+                                            drain input of the last lane to the transposer input
+Throughput                                  one row per cycle sustained in the testbench
+Routing                                     signals on M1 to M7, M8 and M9 for power
+==========================================  =====================================================
+
+Port budgets, all in ``func`` mode, are taken from the block's edge:
+
+=================================  =============  ====================================================
+Ports                              Budget         Reason
+=================================  =============  ====================================================
+``drain_*`` inputs                 330 ps input   the array's last flops sit just across the north edge
+``drain_ready``                    420 ps output  the array needs it before its own edge, 10 fF load
+``wb_*`` outputs                   420 ps output
+``wb_ready``                       470 ps input
+``apb_*``                          5 ns each way
+=================================  =============  ====================================================
+
+For IR analysis each accumulator macro draws 2.0 mW and the parameter macro 0.4 mW.
+
+Units
+-----
+
+Deskew
+~~~~~~
+
+The array sends lane l's element l beats after lane 0's, so every lane waits for the last one.
+Lane l has its drain input register followed by ``LANES`` - 1 - l delay registers, and the row's
+metadata (valid, row, group, first, last) has its input register and ``LANES`` - 1 delay registers.
+Everything shifts only on a transferred beat. The cycle after the last lane's element is captured is
+stage S0, where every lane's element of the row is at the end of its delay line. At ``LANES`` = 8 the
+deskew holds 36 words of 32 bits and eight metadata words.
+
+``drain_ready`` leaves the block straight from a register of its own, because the array needs it 420
+ps before its edge. Copies of that register, one per lane pair, enable the input and delay registers
+of their pair, so the enable never crosses the strip. Synthesis must keep the copies.
+
+Accumulate
+~~~~~~~~~~
+
+Each lane adds the row's partial to the stored sum of its accumulator row, or to zero on a first
+split, and writes the result back on every split. The macro reads at S0 and returns data at S1, but a
+row read at S0 misses the writes of the three rows ahead of it. The row at S3 is written on the same
+edge that captures the read address, and the two rows in S1 and S2 have not been written yet. So at
+S2 a forward mux picks, nearest first, among the sums held at S3, S4 and S5 and the registered macro
+data.
+
+============================  ===================  ===============================
+Row ahead of the one at S2    Where it is          Source of the old sum
+============================  ===================  ===============================
+1                             S3                   S3 sum register (the loop)
+2                             S4                   S4 sum copy
+3                             S5                   S5 sum copy
+4 or more                     written              registered macro data
+============================  ===================  ===============================
+
+The one-hot selects are registered at S1 from compares of (bank, row, valid) against the rows at
+S2, S3 and S4, which move to S3, S4 and S5 on the next edge. The loop itself is the S3 sum register,
+a 4:1 one-hot mux, the AND that zeroes the operand on a first split, and the 32-bit adder back into
+S3. Nothing else sits on it. Each lane's loop is reported as its own path group (``loop_lane0`` to
+``loop_lane7``). When the row at S0 matches the row being written at S3, the read enable is dropped,
+so the macro's undefined read-during-write result never occurs. That row's old sum comes from S5 two
+cycles later anyway.
+
+The sum copies at S3, S4 and S5, with their row, bank and valid tags, belong to the accumulate stage,
+not to the requantizer, because a first or middle split at S4 or S5 must still feed the mux.
+
+Requantize
+~~~~~~~~~~
+
+Only last-split rows are requantized, with the arithmetic given in the interface. The multiply and
+the shift take two stages each to fit the clock at the slow corner.
+
+======  ==========================================================================
+Stage   Work
+======  ==========================================================================
+S3      bias added to the new sum, exactly in 33 bits
+S4      products of the 33-bit sum with the low and the high byte of the unsigned scale
+S5      the two products added into the 49-bit signed product
+S6      arithmetic shift right by 0 to 31, keeping a guard and a sticky bit
+S7      round to nearest even
+S8      zero point added and saturated to INT8
+======  ==========================================================================
+
+Shift and zero point travel with the row from S4 on.
+
+Parameter store and fetch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One single-port macro of 64 words x 256 bits holds the bias, scale, shift and zero point of the 32
+column groups, two words per group. The lanes hold two sets of parameters, a next set loaded from
+the macro and an active set that the arithmetic uses. A fetch starts when a last-split row whose
+group differs from the held one enters S0. Fetching no earlier than S0 keeps at most one group
+pending, which this two-deep scheme needs. The memory section below gives the fetch cycle by cycle.
+
+Transposer and writeback
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Finished rows enter the transposer input register at S9. Output storage is a ring of four block
+buffers of eight row slots each, split by lane, so each lane keeps its own byte of every slot (4 x 8
+x 8 bits) in its own band. Rows fill slots in arrival order, and a block closes on its eighth row or
+on a close marker, which fills the empty slots with zero bytes. A closed block is read out one lane
+per cycle, each lane's eight bytes forming one 64-bit beat. The beat goes through the lane read
+register, a pair gather register and the ``wb_data`` output register. With the write into the block
+storage, beat 0 reaches the port F = 4 edges after the block's last row entered the transposer input
+register. The gather runs along the south side of the strip to the
+writeback pins in the middle of the south edge. ``wb_ready`` is taken into a skid register, so the
+read-out sees it one cycle late and the skid register keeps the one beat that is already on its way.
+
+Tile sequencer
+~~~~~~~~~~~~~~
+
+The sequencer owns the ``drain_ready`` register, the credit counter and the stall rules. It tags the
+bank from bit 7 of the row address and passes first and last flags down the pipeline. Its rules are
+in Stalls and Credit pool below.
+
+APB registers and the clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``apb_clk`` and holds the ID register, the staging register and the address
+decode. Everything it needs from the core domain (STATUS, BLOCKS and the parameter macro) goes
+through one four-phase request and acknowledge handshake, which is the only crossing in the design.
+The core-side responder captures the request's address, write flag and 256-bit word into its own
+registers on the cycle its synchronized request rises, and these registers drive the parameter
+macro's inputs. STATUS and BLOCKS are kept in the core domain and read through the same
+handshake. Details are under Clocks and resets.
+
+Pipeline
+--------
+
+Nothing after S0 ever stalls. A row enters S0 only on a transferred beat, and from then on it moves
+one stage per cycle.
+
+=======  ====================================================================================
+Stage    Registers and work
+=======  ====================================================================================
+deskew   drain input registers and delay lines, shifted by ``drain_ready``
+S0       aligned row. Row address to the read ports of its lane pair. Parameter fetch starts.
+S1       macro read data arrives (218 ps after the edge). Forward selects computed.
+S2       registered macro data. Forward mux, first-split AND and 32-bit add, into S3.
+S3       new sum, written back on every valid row. Bias add in 33 bits, into S4.
+S4       multiply, first half
+S5       multiply, second half
+S6       shift
+S7       round
+S8       zero point and saturation
+S9       transposer input register
+=======  ====================================================================================
+
+The latency target is counted from the registered drain input of the last lane, which is the S0
+register, to the transposer input register at S9, so it is nine cycles against the specification's
+limit of ten. The interface gives the same count as seen at the ports.
+
+Memories
+--------
+
+Accumulator macros
+~~~~~~~~~~~~~~~~~~
+
+Lane pair p owns two ``fakeregfile_128x64`` macros, bank 0 and bank 1. Each holds 128 rows of two
+32-bit sums, lane 2p in bits 31 to 0 and lane 2p + 1 in bits 63 to 32. Read and write ports are
+separate and share ``core_clk``, so a read of one row and a write of another in the same cycle need
+no arbitration. The write mask is tied to all ones. The macros are never cleared, because a first
+split ignores what is stored.
+
+In every cycle each bank sees at most one read and one write:
+
+==============  ======================================  ===========================================
+Port            Used by                                 Condition
+==============  ======================================  ===========================================
+read            the row entering S1 (address at S0)     valid row in S0 of this bank, and not the
+                                                        same row as the valid write at S3
+write           the row at S3                           valid row of this bank, every split
+==============  ======================================  ===========================================
+
+Parameter macro
+~~~~~~~~~~~~~~~
+
+The ``fakeram7_64x256`` macro has one port, so each cycle it does one of four things: read the
+first word of a fetch, read the second word, serve an APB read or write, or nothing. Group g takes
+words 2g (biases) and 2g + 1 (scale, shift and zero point). For a row R with a new group entering S0
+at edge e, the fetch runs as follows:
+
+=====  ===================================================================================
+Edge   Event
+=====  ===================================================================================
+e      R enters S0. Word 2g is read.
+e+1    Word 2g + 1 is read. Word 2g is registered at the macro.
+e+2    Word 2g reaches the lanes' next bias. Word 2g + 1 is registered at the macro.
+e+3    R enters S3 and the active bias loads from the next set. Word 2g + 1 reaches the next set.
+e+4    R enters S4 and the active scale, shift and zero point load from the next set.
+=====  ===================================================================================
+
+Each word waits one cycle in the next set before its row needs it, which leaves room for the one
+register hop from the macro to the farthest lane. A second fetch can start at e + 2 at the earliest.
+It loads the next bias at e + 4, after R has taken its bias at e + 3, so the two-deep scheme never
+overwrites a word that is still needed. A fetch at e + 1 would need the port in the same cycle as
+R's second word, which is why two fetching rows in a row cost a stall.
+
+APB accesses take a cycle in which no fetch uses the port. The responder's address and data
+registers drive the macro directly, so an APB write is a single cycle. Any APB write clears the held
+group, and the next last-split row fetches again. An APB read returns the sub-word that the
+address selects once the macro's output is registered.
+
+Stalls
+------
+
+``drain_ready`` is a register, so every rule decides one cycle ahead, from the two rows next in line
+in the metadata delay line, the credit count and the APB port request. The register is low in the
+next cycle when any of these holds:
+
+- the core domain is in reset,
+- the credit count after this edge's takes and returns is below one,
+- the row now entering S0 starts a fetch and the row behind it would need one too,
+- an APB parameter access has waited eight cycles for a free port cycle.
+
+The fetch stall makes single-split one-row tiles that change group on every row run at one row every
+two cycles. This is a limit of the single-port parameter memory, and the throughput target covers
+groups of two rows or more. The APB stall makes a hole in which no fetch starts, and the access takes
+it. An access costs at most one stall cycle, and accesses are at least one handshake apart (several
+``apb_clk`` cycles), so their effect on throughput is small.
+
+Credit pool
+-----------
+
+Because nothing after S0 stalls, every last-split row that enters S0 must already own a slot in the
+output storage. Credits count those slots. A credit is taken as a last-split row enters S0, and a
+block's eight credits return when its last beat leaves the block storage. The pool must cover the
+whole loop from a credit taken to the first row that can reuse it, or the drain stops even with
+``wb_ready`` high.
+
+We count the loop with every row a last split, one row per cycle, ``wb_ready`` high and the ring
+empty at the start. Row r enters S0 at edge r.
+
+======  ============================================================================
+Edge    Event
+======  ============================================================================
+0       row 0 enters S0 and takes the first credit of block 0
+7       row 7 takes block 0's eighth credit
+16      row 7 reaches the transposer input register (S9)
+17      row 7 is written into block 0, which is now complete
+18      beat 0 is read into the lane read register
+19      beat 0 reaches the pair gather register
+20      beat 0 is on ``wb_data`` (F = 4)
+25      beat 7 is read out, block 0 is free and the counter adds its eight credits
+26      the ready register is set from the new count
+27      the first row to use a returned credit enters S0
+======  ============================================================================
+
+So a credit is reused 27 cycles after it was taken, and rows 0 to 26 all need credits from the pool
+before any come back. The pool must hold at least 27. Storage comes in whole blocks of eight, so
+three blocks (24) are too few, and four blocks give P = 32 with five credits to spare. From then on
+each block returns its eight credits eight cycles after the one before, exactly as fast as new rows
+take them, so the pool never runs dry while ``wb_ready`` stays high. The spare credits also cover a
+further register in the gather or the ready path if the layout needs one.
+
+A close marker keeps credits equal to storage. A block closed after n rows still fills one block
+buffer, so the marker takes its 8 - n missing credits as it enters S0, and the block returns eight
+like any other. The count cannot go below zero on a marker, because the pool is a whole number of
+blocks. With k closed blocks waiting and an open block holding n rows (n at least 1), the open block
+needs a buffer of its own, so k is at most 3 and the pool holds 32 - 8k - n, which is at least
+8 - n. A marker on an empty open block takes nothing.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs the whole data path and both kinds of macro. ``apb_clk`` runs only the APB slave
+and the staging register. The crossing between them is the handshake below, and no other signal
+crosses.
+
+=========================  ===========  ===========  ===========================================
+Signal                     From         To           Method
+=========================  ===========  ===========  ===========================================
+``req``                    apb_clk      core_clk     two-flop synchronizer
+``ack``                    core_clk     apb_clk      two-flop synchronizer
+address, write flag, word  apb_clk      core_clk     held stable while ``req`` is high, captured after the synchronized ``req`` rises
+error flag, read-back      core_clk     apb_clk      held stable while ``ack`` is high, sampled after the synchronized ``ack`` rises
+APB domain reset           apb_clk      core_clk     reset synchronizer for the responder
+=========================  ===========  ===========  ===========================================
+
+Each reset pin is synchronized into its own domain by two flops, and every flop uses the
+synchronized reset synchronously (ASAP7 scan flops have no asynchronous clear). ``scan_mode`` takes
+the pin straight past the synchronizer. The core-side responder (request synchronizer, acknowledge,
+error flag and read-back word) runs on ``core_clk`` but is reset from the APB domain's synchronized
+reset, synchronized again into ``core_clk``. It therefore leaves reset only after the APB side has
+cleared its request, so a short APB reset can never make it see a stale request as new. While the
+core domain is in reset, the responder answers every request at once with the error flag and passes
+nothing to the core, so an access never waits on a core held in reset and is never replayed when the
+reset ends.
+
+A core reset alone empties the deskew, the pipeline, the transposer and the credits, keeps both
+kinds of macro contents and holds ``drain_ready`` and ``wb_valid`` low. An APB reset alone returns
+the APB slave and the staging register to their reset values and drops a pending request, while the
+drain runs on. A parameter write cannot be torn by an APB reset, because the core uses only its own
+copy of the address and data. The interface states both cases, the reset widths and the first
+access after each reset.
+
+The ``core_clk`` period must be at most a quarter of ``apb_clk``'s. A new APB request can follow
+the end of the APB reset by one ``apb_clk`` cycle at the earliest, and in that time the responder's
+reset, two or three ``core_clk`` cycles behind, must have ended.
+
+Clock gates sit behind one wrapper around ``ICGx1_ASAP7_75t_L``, with the test enable on
+``scan_en``. Each lane has two. One gates the deskew and accumulate registers, the sum copies at S3
+to S5 included, and is open while the lane's input shifts or any valid row is in S0 to S5. The other
+gates the requantizer's arithmetic registers. Synchronizers, SRAMs and clock gates each have a
+wrapper module of their own.
+
+Scan
+----
+
+The design is full scan with nine chains, each within one clock domain, so no lockup latches are
+needed. Chains 0 to 7 run on ``core_clk`` and chain 8 on ``apb_clk``. The responder's flops are on
+``core_clk`` and go on the core chains. The RTL has the scan ports with ``scan_out`` tied low.
+
+Flops are swapped to ``SDFH`` scan cells after the floorplan, and the chains are stitched by
+location after the first global placement. The core flops are split by x position into eight groups
+of equal count, one per chain, and each group is stitched in a serpentine, so a chain covers about
+one lane's length of the strip and its wires stay short. No chain ends on a synchronizer's first
+stage, because that flop may be metastable in functional mode and would make the scan output
+unreliable. In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1. A shift
+simulation through every chain is one of the project's own checks.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 5:1 strip with the array on the north and the writeback staging buffer on the
+south, and its length is set by the array's column span. We size it from the architecture's
+estimate until the first synthesis gives the real cell area. A count of the planned structures gives
+at least 8,400 flops, and about 50,000 cells come to some 7,700 um2. The nine macros add 3,800 um2:
+
+=========================  ===============  =====  ===========
+Macro                      Size (um)        Count  Area (um2)
+=========================  ===============  =====  ===========
+``fakeregfile_128x64``     8.36 x 33.6      8      2,247
+``fakeram7_64x256``        33.25 x 46.8     1      1,556
+=========================  ===============  =====  ===========
+
+At the starting utilization of 53% the core needs (7,700 + 3,800) / 0.53 = 21,700 um2. A 5:1 core
+of that area has a length of the square root of 5 x 21,700, which is 329 um, and a height of 66 um.
+We take a die of 335 x 67 um, exactly 5:1, with the core 1 um inside it on every side, which leaves
+333 x 65 um at 53.1%. The rows are ASAP7's 0.27 um, and all positions below snap to the placement
+grid. The first synthesis sets the cell area, and this section will then be recomputed from it in
+the same way.
+
+Bands
+~~~~~
+
+The strip is cut into four lane-pair bands of equal width, 83.75 um each, under their own lanes'
+drain pins. Each band holds its pair's input registers and delay lines in the rows under the pins,
+its two accumulator macros on the south edge, the loop logic at the macro pins, and the
+requantizers around them. Each lane's transposer bytes stay in its band. The west end of band 0
+holds the APB slave, the crossing and the parameter macro.
+
+Macros
+~~~~~~
+
+Both banks of a pair stand on the south edge of the core, back to back near the band's middle. Bank
+0 faces its pins west and bank 1 faces its pins east, so the loop logic of the pair sits on both
+sides within about 20 um of the read data. The parameter macro stands in the south-west corner,
+mirrored so that its pins face east towards the lanes. Band 0's pair then sits east of its band's
+middle, so that the rows between the two leave room for placement.
+
+==================  =====  =========================  ===========  =============
+Macro               Band   Lower-left corner (um)     Orientation  Pins face
+==================  =====  =========================  ===========  =============
+parameters          0      (1.0, 1.0)                 MY           east
+lane pair 0 bank 0  0      (53.64, 1.0)               R0           west
+lane pair 0 bank 1  0      (66.0, 1.0)                MY           east
+lane pair 1 bank 0  1      (115.27, 1.0)              R0           west
+lane pair 1 bank 1  1      (127.63, 1.0)              MY           east
+lane pair 2 bank 0  2      (199.02, 1.0)              R0           west
+lane pair 2 bank 1  2      (211.38, 1.0)              MY           east
+lane pair 3 bank 0  3      (282.77, 1.0)              R0           west
+lane pair 3 bank 1  3      (295.13, 1.0)              MY           east
+==================  =====  =========================  ===========  =============
+
+The pairs of bands 1 to 3 are centred on their bands (125.6, 209.4 and 293.1 um) and band 0's pair
+on 64 um. Every macro gets a 2 um halo on its north, west and east sides, in which no cell is
+placed, and the two banks of a pair are 4 um apart, so their halos meet. ASAP7 rows narrower than
+about 14 um beside a macro get no tap cells, so no placeable gap is left below that. The gap
+between the parameter macro's halo and band 0's pair is 15.4 um, the rows above the accumulator
+macros are 29 um tall, and those above the parameter macro 16 um. Lane 0's input registers and
+delay line sit in the rows above the parameter macro, next to the APB logic.
+
+Parameter words leave the macro's output register and reach the lanes' next sets in one register
+hop. The farthest next set, in lane 7, is about 300 um away, which the spare cycle of the fetch
+covers.
+
+Pins
+~~~~
+
+=========  =====  ====================================================================================
+Edge       Layer  Pins and order
+=========  =====  ====================================================================================
+north      M5     ``drain_data`` of lane l spread evenly over the middle 36 um of the l-th of eight equal parts, bit 0 to the west
+north      M5     ``drain_row``, ``drain_group``, ``drain_first``, ``drain_last``, ``drain_valid`` and ``drain_ready`` in the gap at the middle of the edge
+south      M5     ``wb_data`` (bit 0 to the west), ``wb_valid`` and ``wb_ready``, centred on the middle of the edge at a pitch of 0.48 um
+west       M4     clocks, resets, scan ports and APB, above the parameter macro's halo at a pitch of 0.144 um
+=========  =====  ====================================================================================
+
+The lane parts follow the array's column order from west (lane 0) to east. The drain control pins
+and ``drain_ready`` sit at the middle because the row metadata and the ready fan-out reach every lane
+at the least distance from there. The writeback pins fall between the macro pairs of bands 1 and 2,
+where the gather meets. The 17 drain control pins need 5.7 um at seven M5 tracks (0.336 um) each,
+which fits in the 5.9 um left free between the data pins of lanes 3 and 4. The 105 west pins need
+15.1 um at three M4 tracks each, which fits in the 16 um above the parameter macro. The clock pins are at the south end of that group, nearest the strip's
+middle.
+
+Power
+~~~~~
+
+The standard-cell rails run on M1 and M2 along every row. Narrow M5 straps every 10.8 um tie the
+rails to a mesh of M8 horizontal and M9 vertical straps at the same pitch, and the block's supply pins are the M9
+straps themselves, so the integrator feeds every part of the strip from above and the static drop
+stays local. A rail segment is then fed from both ends at most 5.4 um away. Over each macro, a macro
+grid of M5 straps reaches the macro's M4 supply pins and ties them to the M8 mesh, with the same 2 um
+halo as placement. The strap widths are set by the first IR analysis, which uses the macro powers
+above and the activity of the workload run, against the limit of 3% per rail.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the west edge and runs to the middle of the strip on a trunk along its centre
+line, where it splits into a balanced tree that reaches the four band centres at equal delay. Each
+band has one branch, which feeds the band's north rows (the drain input registers and delay lines)
+and its south half (the loop logic and the macros). The macro clock pins hang on the register tree.
+The drain input registers along the whole north edge must all see the clock within 5% of the period
+(47 ps) of their mean arrival, because the array launches every lane on the same edge. The
+balanced split makes that skew small by construction, and the tree builder is given the same bound.
+``apb_clk`` has a small tree of its own at the west end of band 0.
+
+Routing
+~~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry only power.
+
+Module list
+-----------
+
+The RTL is in ``rtl/`` with one module per file and the file named after the module. The two macro
+simulation models are in ``models/``.
+
+============================  ======================================================================
+File                          Contents
+============================  ======================================================================
+``drq.sv``                    top module, reset synchronizers, responder and the wiring of the units
+``drq_sequencer.sv``          tile sequencer with the metadata delay line, S0 row, credits and the ``drain_ready`` register
+``drq_delay_line.sv``         deskew delay line of one lane
+``drq_lane_pair.sv``          lane-pair band with its ready copy, both accumulator banks and the pair gather register
+``drq_lane.sv``               one column lane with its two clock gates
+``drq_accumulate.sv``         forwarding mux, first-split select and the 32-bit loop of one lane
+``drq_requantize.sv``         bias, multiply, shift with rounding, zero point and saturation of one lane
+``drq_param_port.sv``         parameter macro port shared by the group fetch and APB accesses
+``drq_lane_buffer.sv``        one lane's transposer bytes, four blocks of eight rows
+``drq_transpose_control.sv``  block ring, write slot at S9 and the read-out pipeline
+``drq_writeback.sv``          writeback output registers and the ``wb_ready`` skid register
+``drq_command.sv``            core side of the register map (STATUS, BLOCKS and parameter commands)
+``drq_apb.sv``                APB3 slave, ID and staging registers, request side of the handshake
+``drq_responder.sv``          core side of the handshake and the command port to the core
+``drq_sync.sv``               two-flop synchronizer
+``drq_reset_sync.sv``         reset synchronizer with the ``scan_mode`` bypass
+``drq_clock_gate.sv``         clock gate wrapper around ``ICGx1_ASAP7_75t_L``
+``drq_acc_ram.sv``            accumulator macro wrapper (``fakeregfile_128x64``)
+``drq_param_ram.sv``          parameter macro wrapper (``fakeram7_64x256``)
+============================  ======================================================================
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the interface, not from the
+RTL. The testbench runs are listed below, and each one ends with its own pass line.
+
+===================  =====================================================================================
+Run                  Checks
+===================  =====================================================================================
+``test=workload``    sustained hazard workload at one row per cycle, prints ``rows_per_cycle`` and ``latency_cycles``, and gives the activity for power
+``test=hazards``     one-, two- and three-row tiles, same-row updates one to four beats apart, bank switches
+``test=credits``     the credit loop, ``wb_ready`` low for long stretches, the pool empty
+``test=close``       close markers in every position, tiles of 1 to 9 rows, short tiles sharing blocks
+``test=groups``      group changes, the half-rate case, APB parameter accesses during traffic
+``test=resets``      each reset alone in mid-traffic, accesses before, during and after each reset
+``test=apb``         register map, reset values, error responses and staging
+===================  =====================================================================================
+
+The project's own scripts cover the targets that the sign-off command does not measure: the SLVT
+share, the starting utilization, the one-cycle loop in each lane's path group, a scan shift through
+every chain, a four-state reset simulation and the floorplan and scan targets.
