@@ -1,0 +1,116 @@
+# Tetepare-DRQ build
+
+SHELL = /bin/bash
+
+DESIGN_TOP = drq
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include flow/settings.mk
+include tools/tools.mk
+
+export DESIGN_TOP
+
+.PHONY: all synth floorplan place equiv check-floorplan check-floorplan-bad ci-flow tool-versions FORCE
+all: place
+
+# A stage is redone only when the content of its inputs or settings changes. Each target depends on a
+# hash file that is rewritten only when the hash differs, and make then compares dates as usual.
+define update_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(foreach var,$(3),$(var)=$($(var)))'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.hash: FORCE
+	$(call update_hash,$@,$(SYNTH_INPUTS),$(synth_vars))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
+	$(synthesize) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout stages
+STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place
+STAGE_COMMON = flow/load.tcl flow/checks.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
+
+floorplan_input = $(SYNTH_NETLIST)
+floorplan_files = $(NORTH_PIN_ORDER)
+tapcell_input = $(FLOW_DIR)/floorplan.odb
+pdn_input = $(FLOW_DIR)/tapcell.odb
+scan_swap_input = $(FLOW_DIR)/pdn.odb
+global_place_input = $(FLOW_DIR)/scan_swap.odb
+scan_stitch_input = $(FLOW_DIR)/global_place.odb
+resize_input = $(FLOW_DIR)/scan_stitch.odb
+detail_place_input = $(FLOW_DIR)/resize.odb
+
+define stage_rules
+$(FLOW_DIR)/$(1).hash: $$($(1)_input) FORCE
+	$$(call update_hash,$$@,$$($(1)_input) flow/$(1).tcl $$($(1)_files) $(STAGE_COMMON),$$($(1)_vars))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	FLOW_STAGE=$(1) FLOW_INPUT=$$($(1)_input) FLOW_DIR=$(FLOW_DIR) \
+	$$(run_stage) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+place: $(FLOW_DIR)/detail_place.odb
+
+# Floorplan and scan check, on the last placed DEF
+CHECK_STAGE ?= detail_place
+check_floorplan = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def \
+	$(check_floorplan) 2>&1 | tee $(FLOW_DIR)/reports/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on a layout with a mirrored bank and two north pins out of order.
+check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/bad
+	python3 tests/cases/bad_floorplan.py $(FLOW_DIR)/$(CHECK_STAGE).def $(FLOW_DIR)/bad/placed.def
+	! CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/bad/placed.def \
+	$(check_floorplan) > $(FLOW_DIR)/bad/check.log 2>&1
+	grep -q "bank 1 of lane pair .* is R0, not MY" $(FLOW_DIR)/bad/check.log
+	grep -q "north pins differ from the pin order file" $(FLOW_DIR)/bad/check.log
+	@echo "Floorplan check fails on the bad layout, as it must"
+
+# Equivalence of the last netlist of the flow against the RTL. The checker runs in the real folder
+# behind the build link, with its inputs one folder below.
+EQUIV_STAGE ?= scan_stitch
+export EQUIV_JOB = $(equiv_job)
+
+equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
+	set -e; run=$$(cd $(BUILD) && pwd -P)/equiv; \
+	rm -rf $$run; mkdir -p $$run/in; \
+	cp $(FLOW_DIR)/$(EQUIV_STAGE).equiv.v $$run/in/net.v; \
+	cp -r $(SYNTH_DIR)/stages $$run/in/stages; \
+	$(write_reference) -o $$run/in/ref.v $(RTL_FILES); \
+	printf '%s\n' "$$EQUIV_JOB" > $$run/job.yaml; \
+	cd $$run && $(check_equivalence)
+
+# Continuous integration: synthesis, the flow through global placement and scan stitching with its
+# checks, the equivalence check and the floorplan check
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) $(FLOW_DIR)/scan_stitch.odb
+	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
+	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
+	$(MAKE) equiv EQUIV_STAGE=scan_stitch
+
+tool-versions:
+	$(tool_versions)
+
+FORCE:

@@ -1,0 +1,60 @@
+# Functional mode
+
+# Clocks
+create_clock -name core_clk -period 937.5 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Scan is idle in functional operation, so the scan enable and the reset bypass are held low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set apb_edge [at_mean_arrival apb_clk]
+
+# Drain interface
+set drain_inputs [get_ports {drain_data[*] drain_row[*] drain_group[*] drain_first drain_last drain_valid}]
+set_input_delay -max 330 {*}$core_edge $drain_inputs
+set_input_delay -min 0 {*}$core_edge $drain_inputs
+set_output_delay -max 420 {*}$core_edge [get_ports drain_ready]
+set_output_delay -min 0 {*}$core_edge [get_ports drain_ready]
+
+# Writeback interface
+set_input_delay -max 470 {*}$core_edge [get_ports wb_ready]
+set_input_delay -min 0 {*}$core_edge [get_ports wb_ready]
+set_output_delay -max 420 {*}$core_edge [get_ports {wb_data[*] wb_valid}]
+set_output_delay -min 0 {*}$core_edge [get_ports {wb_data[*] wb_valid}]
+
+# APB interface
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -max 5000 {*}$apb_edge $apb_inputs
+set_input_delay -min 0 {*}$apb_edge $apb_inputs
+set_output_delay -max 5000 {*}$apb_edge $apb_outputs
+set_output_delay -min 0 {*}$apb_edge $apb_outputs
+
+# Resets
+set_input_delay 0 {*}$core_edge [get_ports core_rst_n]
+set_input_delay 0 {*}$apb_edge [get_ports apb_rst_n]
+
+# The reset pins are asynchronous and reach only the first stage of their two-flop synchronizers
+# while scan_mode is low. Their paths are bounded to one core period instead of timed to an edge.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+
+# Hold is not checked on the reset pins, because the synchronizer absorbs an arrival at any time.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# Synthesis builds the APB reset bypass mux hazard-free, because its output also crosses into the
+# responder's synchronizer. The consensus term keeps an arc from apb_rst_n that case analysis on
+# scan_mode can't cut. With scan_mode low the mux passes only the synchronized reset, so paths from
+# the pin through the mux output are false.
+set apb_reset_mux [get_pins -of_objects [get_nets apb_rst_sync_n] -filter "direction == output"]
+set_false_path -from [get_ports apb_rst_n] -through $apb_reset_mux
+
+# Scan ports
+set_input_delay 0 {*}$core_edge [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay 0 {*}$apb_edge [get_ports {scan_in[8]}]
+set_output_delay 0 {*}$core_edge [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay 0 {*}$apb_edge [get_ports {scan_out[8]}]

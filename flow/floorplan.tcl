@@ -1,0 +1,165 @@
+# Floorplan: outline, rows, macros and pins
+
+source flow/load.tcl
+
+# Outline
+# The die is a 5:1 strip. Its core, inside a fixed margin, is sized so that the synthesized cells and
+# the macros fill the starting share of it.
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+
+# With a die of height h and width h / r, the core is (h / r - 2m)(h - 2m), which gives a quadratic in h.
+set ratio $::env(DIE_ASPECT_RATIO)
+set margin $::env(CORE_MARGIN)
+set a [expr {1.0 / $ratio}]
+set b [expr {-2.0 * $margin * (1.0 + 1.0 / $ratio)}]
+set c [expr {4.0 * $margin * $margin - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top] \
+    -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Parameter macro
+# It takes the south-west corner, mirrored so that its pins face east into band 0.
+set param_ram [lindex [macros_of $::env(PARAM_RAM_MASTER)] 0]
+set param_width [expr {[[$param_ram getMaster] getWidth] / double($dbu)}]
+place_macro -macro_name [$param_ram getName] -location [list $core_left $core_bottom] -orientation MY
+
+# Accumulator macros
+# The strip is cut into one band per lane pair. Each band's two banks stand back to back on the south
+# edge near the band's middle, bank 0 with its pins to the west and bank 1 mirrored to face east.
+# In band 0 the pair moves east of the parameter macro, to leave a channel for the macro's pins.
+set pairs [expr {$::env(LANES) / 2}]
+set band_width [expr {$core_width / $pairs}]
+set param_channel_edge [expr {$core_left + $param_width + $::env(PARAM_RAM_CHANNEL)}]
+foreach inst [macros_of $::env(ACC_RAM_MASTER)] {
+    if {![regexp $::env(ACC_RAM_REGEXP) [string map {\\ {}} [$inst getName]] -> pair bank]} {
+        error "cannot tell the lane pair and bank of [$inst getName]"
+    }
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set middle [expr {$core_left + ($pair + 0.5) * $band_width}]
+    if {$pair == 0} {
+        set middle [expr {max($middle, $param_channel_edge + $width)}]
+    }
+    if {$bank == 0} {
+        place_macro -macro_name [$inst getName] -location [list [expr {$middle - $width}] $core_bottom] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $middle $core_bottom] -orientation MY
+    }
+}
+check_macros
+
+# North pins
+# Lane l's data pins spread evenly over the l-th of eight equal parts of the edge, in the order of
+# the pin order file. The drain control pins are packed at the middle, and lanes 3 and 4 give up the
+# stretch that these take.
+set die_width [expr {$core_right + $margin}]
+set die_top [expr {$core_top + $margin}]
+set north_pins {}
+set order_file [open $::env(NORTH_PIN_ORDER)]
+foreach line [split [read $order_file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend north_pins $line
+    }
+}
+close $order_file
+
+set control_pins {}
+set lane_pins [dict create]
+foreach pin $north_pins {
+    if {[regexp {^drain_data\[(\d+)\]$} $pin -> bit]} {
+        dict lappend lane_pins [expr {$bit / 32}] $pin
+    } else {
+        lappend control_pins $pin
+    }
+}
+
+set pitch $::env(NORTH_CONTROL_PITCH)
+set control_left [expr {$die_width / 2.0 - [llength $control_pins] * $pitch / 2.0}]
+set control_right [expr {$die_width / 2.0 + [llength $control_pins] * $pitch / 2.0}]
+set index 0
+foreach pin $control_pins {
+    place_pin -pin_name $pin -layer $::env(IO_PLACER_V) -force_to_die_boundary \
+        -location [list [expr {$control_left + ($index + 0.5) * $pitch}] $die_top]
+    incr index
+}
+
+set part_width [expr {$die_width / $::env(LANES)}]
+dict for {lane pins} $lane_pins {
+    set left [expr {$lane * $part_width}]
+    set right [expr {$left + $part_width}]
+    if {$left < $control_left && $right > $control_left} {
+        set right [expr {$control_left - $pitch}]
+    }
+    if {$left < $control_right && $right > $control_right} {
+        set left [expr {$control_right + $pitch}]
+    }
+    set lane_pitch [expr {($right - $left) / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer $::env(IO_PLACER_V) -force_to_die_boundary \
+            -location [list [expr {$left + ($index + 0.5) * $lane_pitch}] $die_top]
+        incr index
+    }
+}
+
+# South pins
+# The writeback port sits at the middle of the south edge, where the gather from the four bands meets.
+set south_pins [concat [lsort -dictionary [lmap port [get_ports wb_data*] {get_full_name $port}]] wb_valid wb_ready]
+set pitch $::env(SOUTH_PIN_PITCH)
+set south_left [expr {$die_width / 2.0 - [llength $south_pins] * $pitch / 2.0}]
+set index 0
+foreach pin $south_pins {
+    place_pin -pin_name $pin -layer $::env(IO_PLACER_V) -force_to_die_boundary \
+        -location [list [expr {$south_left + ($index + 0.5) * $pitch}] 0]
+    incr index
+}
+
+# West pins
+# APB, clocks, resets and scan take the west edge. Beside the parameter macro their wires leave on
+# the layers above it.
+set west_pins {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+        lappend west_pins [$port getName]
+    }
+}
+set_io_pin_constraint -pin_names $west_pins -region left:*
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+check_pins_placed
+
+write_db $out.odb
+write_def $out.def

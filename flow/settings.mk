@@ -1,0 +1,79 @@
+# Flow settings, by stage. Names follow the OpenROAD flow scripts where one exists.
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export LIB_FILES = \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+export SDC_FILE = constraints/func.sdc
+export SIGNOFF_SDC_DIR = /opt/signoff
+
+# Synthesis
+# Flops are limited to DFFHQN, whose scan twin is SDFH. Clock gates come only from the RTL's wrapper.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF*
+synth_vars = LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SDC_FILE
+
+# Floorplan
+export CORE_UTILIZATION = 53
+# Height over width of the die
+export DIE_ASPECT_RATIO = 0.2
+# A margin of 2.16 um keeps the core edge on both the row grid and the M4 tracks of the macro pins.
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+export MACRO_PLACE_HALO = 2.16 2.16
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export NORTH_PIN_ORDER = flow/north_pins.txt
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export NORTH_CONTROL_PITCH = 0.48
+export SOUTH_PIN_PITCH = 0.24
+export LANES = 8
+export ACC_RAM_MASTER = fakeregfile_128x64
+export PARAM_RAM_MASTER = fakeram7_64x256
+export PARAM_RAM_CHANNEL = 15
+# Lane pair and bank of an accumulator macro, from its instance name
+export ACC_RAM_REGEXP = \[([0-9]+)\].*u_bank([01])
+floorplan_vars = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V \
+	NORTH_CONTROL_PITCH SOUTH_PIN_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANES ACC_RAM_MASTER PARAM_RAM_MASTER \
+	PARAM_RAM_CHANNEL ACC_RAM_REGEXP
+
+# Tap cells
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE = 25
+tapcell_vars = TAP_CELL_NAME TAPCELL_DISTANCE MACRO_PLACE_HALO
+
+# Power grid
+pdn_vars =
+
+# Scan flop swap
+export SCAN_SWAP_FROM = DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L
+export SCAN_SWAP_TO = SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+scan_swap_vars = SCAN_SWAP_FROM SCAN_SWAP_TO
+
+# Global placement
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1
+global_place_vars = PLACE_DENSITY PLACE_SEED
+
+# Scan stitching
+export SCAN_CHAINS_CORE = 8
+export SCAN_COLUMN_WIDTH = 5.4
+scan_stitch_vars = SCAN_CHAINS_CORE SCAN_COLUMN_WIDTH
+
+# Repair
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+resize_vars = PORT_BUFFER_CELL
+
+# Detailed placement and report
+# Each lane's accumulate loop ends at its S3 sum register: a format pattern with the lane index.
+export LOOP_LANE_REGISTERS = *g_lane\[%d\]*u_accumulate.sum_s3*
+detail_place_vars = LOOP_LANE_REGISTERS
