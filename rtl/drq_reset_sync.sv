@@ -2,7 +2,9 @@
 module drq_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
+  input  logic test_reset_n,
   input  logic scan_mode,
+  output logic synced_n,
   output logic reset_out_n
 );
 
@@ -16,6 +18,11 @@ module drq_reset_sync (
     sampled <= meta;
   end
 
-  assign reset_out_n = scan_mode ? reset_in_n : sampled;
+  // Another domain that follows this reset synchronizes synced_n, never
+  // reset_out_n. A bypass mux ahead of a synchronizer is built hazard-free,
+  // and its consensus term would keep a path from the pin in functional mode.
+  assign synced_n = sampled;
+
+  assign reset_out_n = scan_mode ? test_reset_n : sampled;
 
 endmodule
