@@ -1,0 +1,65 @@
+include = "signoff/drq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/drq.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# Reset pins in functional mode
+[[timing.port]]
+name = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_responder.ack"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.sampled"]
+reason = "the responder takes its reset from the APB domain's synchronized reset, synchronized again into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.staging"]
+reason = "held stable while the request is high, and captured only on the cycle the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_responder.ack_error", "u_responder.ack_rdata"]
+reason = "held stable while the acknowledge is high, and sampled only after the synchronized acknowledge rises"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
