@@ -25,12 +25,7 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-# The APB reset bypass mux is built hazard-free, so a consensus term keeps an arc from the pin past
-# case analysis. The constraints cut that path at the mux output, which they find by the net that the
-# mux drives, so synthesis must keep that net's name.
-set_false_path -from [get_ports apb_rst_n] -through [get_nets apb_rst_sync_n]
-
-# The layout estimate does not follow those exceptions and takes the reset pins to reach every flop,
+# The layout estimate takes the reset pins to reach every flop,
 # which makes it give up on core_clk (FLOW-042). The pins reach only the first stages of their
 # synchronizers, which need no effort here, so synthesis leaves all their paths out.
 set_false_path -from [get_ports {core_rst_n apb_rst_n}]

@@ -41,3 +41,7 @@ log_file: equiv.log
 threads: $(EQUIV_THREADS)
 budget_wall_s: $(EQUIV_WALL_S)
 endef
+
+# Simulation of the project's own benches, RTL and netlists
+simulate = poppy sim --seed 1
+simulate_netlist = poppy sim --seed 1 -nospecify
