@@ -46,13 +46,6 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n
 # Hold is not checked on the reset pins, because the synchronizer absorbs an arrival at any time.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
-# Synthesis builds the APB reset bypass mux hazard-free, because its output also crosses into the
-# responder's synchronizer. The consensus term keeps an arc from apb_rst_n that case analysis on
-# scan_mode can't cut. With scan_mode low the mux passes only the synchronized reset, so paths from
-# the pin through the mux output are false.
-set apb_reset_mux [get_pins -of_objects [get_nets apb_rst_sync_n] -filter "direction == output"]
-set_false_path -from [get_ports apb_rst_n] -through $apb_reset_mux
-
 # Scan ports
 set_input_delay 0 {*}$core_edge [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay 0 {*}$apb_edge [get_ports {scan_in[8]}]

@@ -398,7 +398,9 @@ Resets and clocks
 Both reset pins are asynchronous and active low, and each is synchronized into its own domain by two
 flops. Both clocks must run while either reset is asserted. ``core_rst_n`` must be low for at least
 two ``core_clk`` cycles and ``apb_rst_n`` for at least two ``apb_clk`` cycles. The ``core_clk``
-period must be at most a quarter of the ``apb_clk`` period. At power-up both resets are asserted.
+period must be at most a quarter of the ``apb_clk`` period. At power-up both resets must be held
+low together for at least four ``apb_clk`` cycles, because the core-side half of the APB handshake
+takes its reset from the APB domain and must have been reset before the core domain starts.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -429,9 +431,11 @@ An APB reset returns the staging register and the rest of the APB domain to thei
 and the drain, the writeback and the parameter memory run on. An access in progress is dropped with
 no response, and the APB master is expected to be reset with it. A parameter write that was in
 progress either is carried out with the whole word as it was staged before the reset, or has no
-effect. The word never holds a mix. While the APB domain is in reset, and for two ``apb_clk`` edges
-after ``apb_rst_n`` rises, ``apb_pready`` is low. An access that starts in the first cycle after the
-reset waits with ``apb_pready`` low until the domain has left reset, and then completes normally.
+effect. The word never holds a mix. The reset takes effect at most two ``apb_clk`` edges after
+``apb_rst_n`` falls. From then until two ``apb_clk`` edges after ``apb_rst_n`` rises, no access
+completes, so ``apb_pready`` is low in every access phase. Outside access phases its value has no
+meaning, as in any APB3 slave. An access that starts in the first cycle after the reset waits with
+``apb_pready`` low until the domain has left reset, and then completes normally.
 
 Scan and test ports
 -------------------
