@@ -15,6 +15,7 @@ comma := ,
 
 include flow/settings.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 export DESIGN_TOP
 
