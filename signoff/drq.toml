@@ -22,11 +22,23 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
-# Reset pins in functional mode
+# Reset pins in functional mode: asynchronous, bounded by their crossing entry below
 [[timing.port]]
 name = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
+
+# Scan ports in functional mode: timed at the edge of their chain's clock, so that no endpoint is
+# left open once the chains are stitched
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
 
 [[crossing]]
 scheme = "synchroniser"
