@@ -358,9 +358,11 @@ Outline
 ~~~~~~~
 
 The outline is a 5:1 strip with the array on the north and the writeback staging buffer on the
-south, and its length is set by the array's column span. We size it from the architecture's
-estimate until the first synthesis gives the real cell area. A count of the planned structures gives
-at least 8,400 flops, and about 50,000 cells come to some 7,700 um2. The nine macros add 3,800 um2:
+south, and its length is set by the array's column span. The architecture estimated about 50,000
+cells and 7,700 um2 of cells. The first synthesis at ``LANES`` = 8 gave 41,831 cells, 10,113 of them
+registers, with 6,394 um2 of standard cells, so the slice is 16% under the estimate in cells. At
+``LANES`` = 4 it gave 21,917 cells, so 8 is the legal value nearest the estimate. No logic was added
+or taken out to meet the figure. The nine macros add 3,803 um2:
 
 =========================  ===============  =====  ===========
 Macro                      Size (um)        Count  Area (um2)
@@ -369,17 +371,18 @@ Macro                      Size (um)        Count  Area (um2)
 ``fakeram7_64x256``        33.25 x 46.8     1      1,556
 =========================  ===============  =====  ===========
 
-At the starting utilization of 53% the core needs (7,700 + 3,800) / 0.53 = 21,700 um2. A 5:1 core
-of that area has a length of the square root of 5 x 21,700, which is 329 um, and a height of 66 um.
-We take a die of 335 x 67 um, exactly 5:1, with the core 1 um inside it on every side, which leaves
-333 x 65 um at 53.1%. The rows are ASAP7's 0.27 um, and all positions below snap to the placement
-grid. The first synthesis sets the cell area, and this section will then be recomputed from it in
-the same way.
+At the starting utilization of 53% the core needs (6,394 + 3,803) / 0.53 = 19,240 um2. The die is
+5:1 and the core sits 2.16 um (eight rows) inside it on every side, so a die of height h gives a
+core of (5h - 4.32) x (h - 4.32) um, which must equal that area. The floorplan script solves the
+quadratic, rounds the core height to whole 0.27 um rows and the width to the placement grid, and
+gets a core of 319.518 x 60.210 um (19,238 um2, 53.00%) in a die of 323.838 x 64.530 um (20,897
+um2). All positions below snap to the placement grid. The floorplan script recomputes these figures
+from every new netlist, so they hold for the synthesis named in the README.
 
 Bands
 ~~~~~
 
-The strip is cut into four lane-pair bands of equal width, 83.75 um each, under their own lanes'
+The strip is cut into four lane-pair bands of equal width, 79.88 um each, under their own lanes'
 drain pins. Each band holds its pair's input registers and delay lines in the rows under the pins,
 its two accumulator macros on the south edge, the loop logic at the macro pins, and the
 requantizers around them. Each lane's transposer bytes stay in its band. The west end of band 0
@@ -397,24 +400,25 @@ middle, so that the rows between the two leave room for placement.
 ==================  =====  =========================  ===========  =============
 Macro               Band   Lower-left corner (um)     Orientation  Pins face
 ==================  =====  =========================  ===========  =============
-parameters          0      (1.0, 1.0)                 MY           east
-lane pair 0 bank 0  0      (53.64, 1.0)               R0           west
-lane pair 0 bank 1  0      (66.0, 1.0)                MY           east
-lane pair 1 bank 0  1      (115.27, 1.0)              R0           west
-lane pair 1 bank 1  1      (127.63, 1.0)              MY           east
-lane pair 2 bank 0  2      (199.02, 1.0)              R0           west
-lane pair 2 bank 1  2      (211.38, 1.0)              MY           east
-lane pair 3 bank 0  3      (282.77, 1.0)              R0           west
-lane pair 3 bank 1  3      (295.13, 1.0)              MY           east
+parameters          0      (2.160, 2.160)             MY           east
+lane pair 0 bank 0  0      (50.410, 2.160)            R0           west
+lane pair 0 bank 1  0      (58.770, 2.160)            MY           east
+lane pair 1 bank 0  1      (113.619, 2.160)           R0           west
+lane pair 1 bank 1  1      (121.979, 2.160)           MY           east
+lane pair 2 bank 0  2      (193.499, 2.160)           R0           west
+lane pair 2 bank 1  2      (201.859, 2.160)           MY           east
+lane pair 3 bank 0  3      (273.378, 2.160)           R0           west
+lane pair 3 bank 1  3      (281.738, 2.160)           MY           east
 ==================  =====  =========================  ===========  =============
 
-The pairs of bands 1 to 3 are centred on their bands (125.6, 209.4 and 293.1 um) and band 0's pair
-on 64 um. Every macro gets a 2 um halo on its north, west and east sides, in which no cell is
-placed, and the two banks of a pair are 4 um apart, so their halos meet. ASAP7 rows narrower than
-about 14 um beside a macro get no tap cells, so no placeable gap is left below that. The gap
-between the parameter macro's halo and band 0's pair is 15.4 um, the rows above the accumulator
-macros are 29 um tall, and those above the parameter macro 16 um. Lane 0's input registers and
-delay line sit in the rows above the parameter macro, next to the APB logic.
+The two banks of a pair abut, and their shared edge is the band's middle, so the pairs of bands 1
+to 3 meet at 121.98, 201.86 and 281.74 um. Band 0's pair moves east to 58.77 um, so that 15 um
+of rows stay free between the parameter macro and bank 0 for the parameter macro's pins and the
+APB logic. Every macro has a 2.16 um halo, in which no cell is placed, so 10.7 um of rows remain
+between the two halos. ASAP7 rows narrower than about 14 um beside a macro can miss their tap cells,
+and the tap rule of the early sign-off run covers these rows. The rows above the accumulator macros
+are 24.5 um tall and those above the parameter macro 11.3 um. Lane 0's input registers and delay
+line sit in the rows above the parameter macro, next to the APB logic.
 
 Parameter words leave the macro's output register and reach the lanes' next sets in one register
 hop. The farthest next set, in lane 7, is about 300 um away, which the spare cycle of the fetch
@@ -423,22 +427,22 @@ covers.
 Pins
 ~~~~
 
-=========  =====  ====================================================================================
-Edge       Layer  Pins and order
-=========  =====  ====================================================================================
-north      M5     ``drain_data`` of lane l spread evenly over the middle 36 um of the l-th of eight equal parts, bit 0 to the west
-north      M5     ``drain_row``, ``drain_group``, ``drain_first``, ``drain_last``, ``drain_valid`` and ``drain_ready`` in the gap at the middle of the edge
-south      M5     ``wb_data`` (bit 0 to the west), ``wb_valid`` and ``wb_ready``, centred on the middle of the edge at a pitch of 0.48 um
-west       M4     clocks, resets, scan ports and APB, above the parameter macro's halo at a pitch of 0.144 um
-=========  =====  ====================================================================================
+=========  ======  ===================================================================================
+Edge       Layer   Pins and order
+=========  ======  ===================================================================================
+north      M5      ``drain_data`` of lane l spread evenly over the l-th of eight equal parts, in the order of the pin order file (bit 0 to the west)
+north      M5      ``drain_row``, ``drain_group``, ``drain_first``, ``drain_last``, ``drain_valid`` and ``drain_ready`` at the middle of the edge, at a pitch of 0.48 um
+south      M5      ``wb_data`` (bit 0 to the west), ``wb_valid`` and ``wb_ready``, centred on the middle of the edge at a pitch of 0.24 um
+west       M4, M6  clocks, resets, scan ports and APB, placed by the pin placer on the west edge
+=========  ======  ===================================================================================
 
-The lane parts follow the array's column order from west (lane 0) to east. The drain control pins
-and ``drain_ready`` sit at the middle because the row metadata and the ready fan-out reach every lane
-at the least distance from there. The writeback pins fall between the macro pairs of bands 1 and 2,
-where the gather meets. The 17 drain control pins need 5.7 um at seven M5 tracks (0.336 um) each,
-which fits in the 5.9 um left free between the data pins of lanes 3 and 4. The 105 west pins need
-15.1 um at three M4 tracks each, which fits in the 16 um above the parameter macro. The clock pins are at the south end of that group, nearest the strip's
-middle.
+The lane parts follow the array's column order from west (lane 0) to east, and the pin order file
+(``flow/north_pins.txt``) lists them in that order for the integrator. Each part is 40.5 um wide,
+so lane l's 32 data pins sit at a pitch of about 1.26 um. The drain control pins and
+``drain_ready`` sit at the middle because the row metadata and the ready fan-out reach every lane
+at the least distance from there. The 17 of them take 8.2 um, which lanes 3 and 4 give up at the
+inner ends of their parts. The writeback pins fall between the macro pairs of bands 1 and 2, where
+the gather meets.
 
 Power
 ~~~~~
