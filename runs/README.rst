@@ -18,7 +18,7 @@ the paths, the cause, the fix and the figures before and after.
      - Overflow
      - DRC
      - Area (um2)
-   * - First synthesis and the choice of LANES (``synthesis-first.rst``), first run
+   * - First synthesis and the choice of LANES, first run
      - before 8f50dbd
      - synthesis
      - -103.2
@@ -36,7 +36,7 @@ the paths, the cause, the fix and the figures before and after.
      - not run
      - not run
      - 10,112.7
-   * - Reset bypass at the crossings (``crossings-reset-bypass.rst``)
+   * - Reset bypass at the crossings
      - 8f50dbd
      - detailed placement
      - not read
@@ -45,7 +45,7 @@ the paths, the cause, the fix and the figures before and after.
      - not run
      - not run
      - not read
-   * - First placement (``placement-first.rst``)
+   * - First placement
      - 26dd010
      - detailed placement
      - +11.8
