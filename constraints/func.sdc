@@ -47,7 +47,15 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # Scan ports
-set_input_delay 0 {*}$core_edge [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay 0 {*}$apb_edge [get_ports {scan_in[8]}]
-set_output_delay 0 {*}$core_edge [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay 0 {*}$apb_edge [get_ports {scan_out[8]}]
+# They are static in functional operation. Each gets a tenth of the core period at its chain's clock,
+# so that the chain ends are constrained.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -max 94 {*}$core_edge $core_scan_inputs
+set_input_delay -min 0 {*}$core_edge $core_scan_inputs
+set_output_delay -max 94 {*}$core_edge $core_scan_outputs
+set_output_delay -min 0 {*}$core_edge $core_scan_outputs
+set_input_delay -max 94 {*}$apb_edge [get_ports {scan_in[8]}]
+set_input_delay -min 0 {*}$apb_edge [get_ports {scan_in[8]}]
+set_output_delay -max 94 {*}$apb_edge [get_ports {scan_out[8]}]
+set_output_delay -min 0 {*}$apb_edge [get_ports {scan_out[8]}]

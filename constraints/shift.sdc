@@ -32,7 +32,3 @@ set_input_delay -max 2000 {*}$apb_edge $apb_inputs
 set_input_delay -min 0 {*}$apb_edge $apb_inputs
 set_output_delay -max 2000 {*}$apb_edge $apb_outputs
 set_output_delay -min 0 {*}$apb_edge $apb_outputs
-
-# With scan_mode high the APB reset pin also reaches the responder flops on the core clock.
-set_input_delay -max 2000 {*}$core_edge -add_delay [get_ports apb_rst_n]
-set_input_delay -min 0 {*}$core_edge -add_delay [get_ports apb_rst_n]

@@ -311,7 +311,8 @@ APB domain reset           apb_clk      core_clk     reset synchronizer for the 
 
 Each reset pin is synchronized into its own domain by two flops, and every flop uses the
 synchronized reset synchronously (ASAP7 scan flops have no asynchronous clear). ``scan_mode`` takes
-the pin straight past the synchronizer. The core-side responder (request synchronizer, acknowledge,
+the pin straight past the synchronizer. For the responder that pin is ``core_rst_n``, because it
+runs on ``core_clk``, so in test mode no reset pin reaches flops of both clocks. The core-side responder (request synchronizer, acknowledge,
 error flag and read-back word) runs on ``core_clk`` but is reset from the APB domain's synchronized
 reset, synchronized again into ``core_clk``. It therefore leaves reset only after the APB side has
 cleared its request, so a short APB reset can never make it see a stale request as new. While the

@@ -64,10 +64,11 @@ module drq #(
   );
 
   // The responder leaves reset only after the APB side has dropped its request.
+  // In test mode it takes the core reset pin, so that no reset pin reaches both clocks.
   drq_reset_sync u_responder_reset_sync (
     .clk         (core_clk),
     .reset_in_n  (apb_rst_synced_n),
-    .test_reset_n(apb_rst_n),
+    .test_reset_n(core_rst_n),
     .scan_mode   (scan_mode),
     .synced_n    (),
     .reset_out_n (responder_rst_n)

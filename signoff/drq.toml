@@ -28,17 +28,18 @@ name = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
-# Scan ports in functional mode: timed at the edge of their chain's clock, so that no endpoint is
-# left open once the chains are stitched
+# Scan ports in functional mode: static while scan_en is low and unobserved, but each gets a budget
+# of a tenth of the core period at its chain's clock, so that no endpoint is left open once the
+# chains are stitched
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.094]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.094]
 
 [[crossing]]
 scheme = "synchroniser"
