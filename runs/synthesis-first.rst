@@ -26,12 +26,13 @@ paths, which started at the reset pins:
    netlist timing: WNS -103.2 ps, TNS -7922 ps
    core_rst_n (input port) -> reset synchronizer bypass mux -> synchronous reset of every flop
 
-With ``scan_mode`` free, the timer saw the reset pin pass the synchronizer through its bypass mux and
-reach every flop in one cycle. In functional mode ``scan_mode`` is 0 and the path does not exist. A
-first attempt cut these paths with an exception for synthesis only, which gave 41,957 cells and a
-netlist WNS of -6.9 ps (TNS -16.7 ps). That exception was removed again with the reset synchronizer
-change of the record *Reset bypass at the crossings*, and the functional constraints hold
-``scan_mode`` at 0 by case analysis.
+The synthesis timer did not follow the case analysis on ``scan_mode`` through the hazard-free bypass
+mux, so it saw the reset pin pass the synchronizer and reach every flop in one cycle. In functional
+mode ``scan_mode`` is 0 and the path does not exist, because the pins reach only the first stage of
+their synchronizers. The synthesis script therefore leaves the reset pins' paths out, which gave
+41,957 cells and a netlist WNS of -6.9 ps (TNS -16.7 ps). The exception is in the synthesis script
+alone, and the layout and the sign-off read the constraints as they are. The reset synchronizer
+change of the record *Reset bypass at the crossings* came next and gave the netlist below.
 
 Figures
 -------
@@ -44,7 +45,7 @@ exception for synthesis only     41,957  not kept    -6.9 ps
 reset synchronizer change        41,831  10,112.7    -2 ps
 ===============================  ======  ==========  ===============
 
-The last row is the netlist that the layout uses (commit 8f50dbd and later, unchanged RTL since).
+The last row is the netlist of commit 8f50dbd, on which the first placement ran.
 Its area holds 6,394 um2 of standard cells and 3,803 um2 of macros, and 10,113 of its cells are
 registers. The remaining 2 ps are the synthesis estimate of wires and port buffers, and the placed
 design meets timing (record *First placement*). The logs of the first two runs were not kept, so
