@@ -70,39 +70,44 @@ module drq_apb (
   logic start_local;
   logic start_core;
   logic complete;
+  logic response_ready;
 
   assign start       = apb_psel && !accepted;
   assign start_local = start && !core_access;
   assign start_core  = start && core_access && !release_wait;
   assign complete    = apb_psel && apb_penable && apb_pready;
 
+  // The response is masked by the synchronized reset itself, because the registers clear only on the
+  // edge after it and an access phase must not complete in between.
+  assign apb_pready = response_ready && rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accepted     <= 1'b0;
-      release_wait <= 1'b0;
-      req          <= 1'b0;
-      apb_pready   <= 1'b0;
-      apb_pslverr  <= 1'b0;
-      apb_prdata   <= '0;
+      accepted       <= 1'b0;
+      release_wait   <= 1'b0;
+      req            <= 1'b0;
+      response_ready <= 1'b0;
+      apb_pslverr    <= 1'b0;
+      apb_prdata     <= '0;
     end else begin
       if (start_local) begin
-        accepted    <= 1'b1;
-        apb_pready  <= 1'b1;
-        apb_pslverr <= !id_read && !staging_write;
-        apb_prdata  <= id_read ? ID_VALUE : '0;
+        accepted       <= 1'b1;
+        response_ready <= 1'b1;
+        apb_pslverr    <= !id_read && !staging_write;
+        apb_prdata     <= id_read ? ID_VALUE : '0;
       end else if (start_core) begin
         accepted <= 1'b1;
         req      <= 1'b1;
       end else if (req && ack_seen) begin
-        req          <= 1'b0;
-        release_wait <= 1'b1;
-        apb_pready   <= 1'b1;
-        apb_pslverr  <= ack_error;
-        apb_prdata   <= ack_rdata;
+        req            <= 1'b0;
+        release_wait   <= 1'b1;
+        response_ready <= 1'b1;
+        apb_pslverr    <= ack_error;
+        apb_prdata     <= ack_rdata;
       end else if (complete) begin
-        accepted    <= 1'b0;
-        apb_pready  <= 1'b0;
-        apb_pslverr <= 1'b0;
+        accepted       <= 1'b0;
+        response_ready <= 1'b0;
+        apb_pslverr    <= 1'b0;
       end
 
       if (release_wait && !ack_seen) begin
