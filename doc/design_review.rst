@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked from the
 requirements and the plan alone. Findings S1 to S6, M1 to M7 and N1 come from that review. Cases R1
 to R3 come from a second review of the revised plan. Every fix below is part of the plan and of the
-DRQ slice interface. The status column is updated as the tests land.
+DRQ slice interface. The status column gives the result of the bench runs, the flow and the early
+sign-off run of the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ DRQ slice interface. The status column is updated as the tests land.
        that loop cycle by cycle and set to four blocks of eight (32). The workload has stretches in
        which every row is a last split.
      - ``test=workload`` (``rows_per_cycle`` over those stretches), ``test=credits``
-     - planned
+     - passes, ``rows_per_cycle`` 1.0
    * - S2
      - Block A full and waiting, ``wb_ready`` low, and block B closed early with one row. The seven
        empty slots were not charged, so more rows were admitted than the storage could hold, and
@@ -34,7 +35,7 @@ DRQ slice interface. The status column is updated as the tests land.
      - Closing a block takes its missing credits, and ``drain_ready`` waits until the pool has a
        credit. Because the pool is whole blocks, the count never goes below zero.
      - ``test=close`` (close with ``wb_ready`` low and the pool nearly empty)
-     - planned
+     - passes
    * - S3
      - The close request was not ordered with the rows it closed. A tile's last rows were still in
        the array when the close reached the transposer, so the block left without them and they
@@ -43,7 +44,7 @@ DRQ slice interface. The status column is updated as the tests land.
      - The close is in band, as a marker behind the tile's last row (see R1).
      - ``test=close`` (marker while the last rows are held back by ``drain_ready``, tiles of 1 to 9
        rows)
-     - planned
+     - passes
    * - S4
      - An APB access during a core reset waited for the whole reset, because the core side of the
        handshake was held in reset, and was then carried out after it. A reset between the
@@ -53,7 +54,7 @@ DRQ slice interface. The status column is updated as the tests land.
        reset it answers every request at once with the error flag and no effect.
      - ``test=resets`` (accesses before, during and in the first cycle after a long core reset, in
        mid-traffic)
-     - planned
+     - passes
    * - S5
      - An APB reset cleared the request, address and staging word on one ``apb_clk`` edge while the
        core still saw the synchronized request for two or three cycles. A write granted then stored
@@ -63,7 +64,7 @@ DRQ slice interface. The status column is updated as the tests land.
        synchronized request rises, and uses only that copy.
      - ``test=resets`` (APB reset at each phase of a pending parameter write, the word whole old or
        whole new)
-     - planned
+     - passes
    * - S6
      - In a two-row tile A1, B1, A2, B2, A2 needs A1's sum from S4. A1 is not a last split, so the
        requantizer clock gate, which held the S4 copy, never loaded it, and A2 added to a stale sum.
@@ -72,21 +73,21 @@ DRQ slice interface. The status column is updated as the tests land.
      - The sum copies at S3 to S5 and their tags belong to the accumulate gate, which is open while
        any valid row is in S0 to S5. The requantizer gate covers only its arithmetic.
      - ``test=hazards`` on RTL and netlist, with the clock gates in place
-     - planned
+     - passes on RTL; netlist with the full sign-off
    * - M1
      - The deskew was written for eight lanes. At ``LANES`` = 4 lane 3 waited four beats, and the
        latency grew to 13 cycles.
      - minor
      - Lane l is delayed by ``LANES`` - 1 - l beats, and S0 is set by the last lane.
      - first synthesis at both values of ``LANES``, ``latency_cycles`` in ``test=workload``
-     - planned
+     - passes, ``latency_cycles`` 9
    * - M2
      - At least 8,400 flops follow from the planned structures, so cells come to about 7,700 um2
        rather than 6,200, and the planned 307 x 61 um core would start near 61% full.
      - minor
      - The outline is estimated at about 330 x 66 um and is set from the first synthesis.
      - first synthesis, floorplan check (utilization)
-     - planned
+     - passes, 53.00%
    * - M3
      - The outline's length is the array's column span, but a 45 um block without drain pins sat at
        the west end, so lanes were up to 42 um away from their columns.
@@ -94,7 +95,7 @@ DRQ slice interface. The status column is updated as the tests land.
      - Lane l's pins sit in the l-th equal part of the north edge. Band 0 holds the parameter macro
        and the APB logic at its west end.
      - floorplan check (pin sides and order)
-     - planned
+     - passes
    * - M4
      - After stitching each ``scan_out`` was an unconstrained endpoint, and a free ``scan_mode`` put
        ``core_rst_n`` straight onto every core flop in timing.
@@ -102,14 +103,14 @@ DRQ slice interface. The status column is updated as the tests land.
      - In ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0, and the reset and scan pins get
        their own constraint entries, each exception with its reason.
      - unconstrained-endpoint check of the flow, early sign-off run
-     - planned
+     - passes
    * - M5
      - A core reset in the middle of a block cut the block short, and a consumer that counts beats
        stayed out of step on every later block.
      - minor
      - The writeback consumer is reset with ``core_rst_n``, as the integration notes state.
      - ``test=resets`` (no partial block after a core reset)
-     - planned
+     - passes
    * - M6
      - Single-split one-row tiles that change group on every row need two reads of the single-port
        parameter macro per row, so they run at half rate.
@@ -117,14 +118,15 @@ DRQ slice interface. The status column is updated as the tests land.
      - None within the memory plan. The specification states the half rate, and the sustained figure
        covers groups of two rows or more.
      - ``test=groups`` (half rate measured and checked)
-     - planned
+     - passes
    * - M7
      - A row read at S0 could hit the row being written at S3, whose read data is undefined. That
        data was never selected, but the case costs nothing to remove.
      - minor
      - The read enable drops when the row at S0 matches the valid row written at S3.
-     - ``test=hazards`` with a macro model that returns unknown data on read-during-write
-     - planned
+     - ``test=hazards``, with an accumulator macro model that stops the run on a read and a write of
+       one row in the same cycle
+     - passes
    * - N1
      - The limits have overlapping port entries, which looked ambiguous.
      - none
@@ -132,7 +134,7 @@ DRQ slice interface. The status column is updated as the tests land.
        writeback ports take their delays from the named entries and their driver and load from the
        general one, and ``drain_ready`` keeps its 10 fF load.
      - port budget check of the sign-off run
-     - planned
+     - not run yet
    * - R1
      - Single-split tiles of 8 and 6 rows run back to back in bank 0. Only the second needs a close,
        at its row 5, which enters S0 eight cycles after the first tile's row 5, less than one
@@ -141,8 +143,8 @@ DRQ slice interface. The status column is updated as the tests land.
      - serious
      - The register is replaced by an in-band marker, a beat with ``drain_valid`` low and
        ``drain_last`` high, which closes the open block behind the rows ahead of it.
-     - ``test=close``
-     - planned
+     - ``test=close`` (tiles of 8 and 6 rows back to back in bank 0 with no pause, then the marker)
+     - passes
    * - R2
      - Closing the last block of every short tile made each two-row tile with two splits cost eight
        credits and eight beats for four rows, so the drain fell to 0.5 rows per cycle, and to 0.25
@@ -150,8 +152,9 @@ DRQ slice interface. The status column is updated as the tests land.
      - serious
      - Consecutive tiles share blocks in arrival order. Only a marker, sent before the drain goes
        idle, closes a partial block.
-     - ``test=close`` (short tiles sharing blocks), ``test=workload``
-     - planned
+     - ``test=close`` (200 two-row tiles of two splits and 203 of one split, sharing blocks, at
+       full rate), ``test=workload``
+     - passes, 1.0 rows per cycle
    * - R3
      - With ``apb_rst_n`` low from 9 to 22 ns, the APB side cleared its request only at 30 ns, but
        the responder, reset from the pin through ``core_clk`` flops, left reset near 24 ns, saw the
@@ -160,5 +163,6 @@ DRQ slice interface. The status column is updated as the tests land.
      - serious
      - The responder's reset synchronizer is fed from the APB domain's synchronized reset, so it
        leaves reset only after the request has cleared. The minimum reset widths are stated.
-     - ``test=resets`` (short APB resets at each phase of a pending write)
-     - planned
+     - ``test=resets`` (APB resets of two ``apb_clk`` cycles at 48 phases of a pending parameter
+       write)
+     - passes

@@ -1,0 +1,76 @@
+DRQ slice integration notes
+===========================
+
+The DRQ slice is delivered as one flat hard macro, ``drq``, for the GEMM core's floorplan. Four of
+them sit under each 32 x 32 array, one per eight columns, between the array on the north and the
+writeback staging buffer on the south. These notes list what the integrator needs beyond the
+ports and protocols of the DRQ slice interface.
+
+Views
+-----
+
+``make views`` builds every hand-off view from the routed database into ``build/views``.
+
+===========================  ==========================================================
+View                         Contents
+===========================  ==========================================================
+``drq.gds``                  Layout, merged with the standard cells. The nine SRAM macros are
+                             empty cells of the same names, to be replaced by the memory
+                             supplier's layouts at the chip level.
+``drq.lef``                  Abstract with pins, obstructions on M1 to M7 and the M9 supply straps
+``drq_slow.lib``             Timing model at SS, 0.63 V, 100 C
+``drq_fast.lib``             Timing model at FF
+``drq.v``                    Netlist without fill cells
+``drq_slow.spef``,           Parasitics of the routed block at each corner
+``drq_fast.spef``
+``drq.sdc``, ``drq_shift.sdc``  Constraints of the functional and scan shift modes
+``drq_north_pins.txt``       Order of the north pins from west to east
+===========================  ==========================================================
+
+The SRAM figures of the timing models rest on the kit's abstract macro views, which have a single
+typical corner, so they are estimates until the real memories are characterized.
+
+Placement and pins
+------------------
+
+The block is a 5:1 strip (323.838 x 64.530 um at the frozen outline, see the DRQ slice plan). Its
+north edge faces the array, and lane l's 32 data pins sit in the l-th of eight equal parts of that
+edge in the array's column order, so the array's column wires run straight down. The drain control
+pins and ``drain_ready`` sit at the middle of the north edge, the writeback pins at the middle of
+the south edge, and APB, clocks, resets and scan on the west edge. Pins are on M5 (north and south)
+and on M4 and M6 (west).
+
+Signals use M1 to M7 inside the block. M8 and M9 carry its power mesh, and its supply pins
+(``VDD``, ``VSS``) are the M9 straps, which the chip's grid must reach from above over the whole
+strip. Each accumulator macro draws about 2.0 mW and the parameter macro 0.4 mW.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (937.5 ps) and ``apb_clk`` (10 ns) are asynchronous to each other and both enter on the
+west edge. The ``core_clk`` period must be at most a quarter of the ``apb_clk`` period. The drain
+input registers along the north edge are balanced to one arrival, which the timing models give as
+the clock's latency, so the array's drain timing can be closed against that figure.
+
+Both resets are asynchronous at the pins and active low. At power-up both must be held low together
+for at least four ``apb_clk`` cycles, with both clocks running. After that each can be asserted
+alone, ``core_rst_n`` for at least two ``core_clk`` cycles and ``apb_rst_n`` for at least two
+``apb_clk`` cycles. A core reset drops every partial block, so the writeback consumer must be reset
+with ``core_rst_n``. The APB master should be reset with ``apb_rst_n``.
+
+Producer duties
+---------------
+
+The array must send a close marker (a beat with ``drain_valid`` low and ``drain_last`` high) after
+the last rows of a run of tiles, before the drain goes idle, or those rows wait for later ones. The
+parameter words of a column group must be written over APB before the first last-split row of that
+group, and every tile must restart with a first split after a core reset.
+
+Test
+----
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation. In test, ``scan_mode`` high takes both
+reset pins straight to the flops past their synchronizers. The block has nine scan chains: chains 0
+to 7 shift on ``core_clk`` and chain 8 on ``apb_clk``. In shift mode both clocks run at 10 ns. The
+scan flops of ASAP7 have an inverting output, so a chain may invert its data, and the test program
+must use the chain order and polarity that the scan shift check traces from the routed layout.
