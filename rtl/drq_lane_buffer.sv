@@ -21,9 +21,12 @@ module drq_lane_buffer #(
     byte_s9 <= result;
   end
 
+  // Each row slot is written under its own compare, so that every part select has a constant base.
   always_ff @(posedge clk) begin
-    if (write_enable) begin
-      block_bytes[write_block][8 * write_row +: 8] <= byte_s9;
+    for (int row = 0; row < 8; row++) begin
+      if (write_enable && write_row == 3'(row)) begin
+        block_bytes[write_block][8 * row +: 8] <= byte_s9;
+      end
     end
   end
 
