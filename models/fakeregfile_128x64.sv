@@ -46,6 +46,21 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Read and write of one row in the same cycle
+  // The pipeline must never issue one, so the model stops the run on it. The check waits for the
+  // write port to have been idle for a while, which a reset gives, so that the unknown or random state
+  // before the first reset is not judged.
+  int idle_cycles = 0;
+
+  always @(posedge rclk) begin
+    if (wen_in === 1'b0) begin
+      idle_cycles <= (idle_cycles < 16) ? idle_cycles + 1 : idle_cycles;
+    end
+    if (idle_cycles >= 16 && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
+      $error("row %0d is read and written in the same cycle in %m", raddr_in);
+    end
+  end
+
   // Read port
   // The write port is sampled on the read edge because the two clocks are
   // one net in this design. A read of the row being written returns X.
