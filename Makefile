@@ -19,7 +19,7 @@ include scripts/checks.mk
 
 export DESIGN_TOP
 
-.PHONY: all synth floorplan place equiv check-floorplan check-floorplan-bad ci-flow tool-versions FORCE
+.PHONY: all synth floorplan place equiv check-floorplan check-floorplan-bad ci-flow ci tool-versions FORCE
 all: place
 
 # A stage is redone only when the content of its inputs or settings changes. Each target depends on a
@@ -110,6 +110,18 @@ ci-flow:
 	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=scan_stitch
+
+# Sign-off
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_DIR = $(BUILD)/signoff
+CI_CHECKS = lock,design,bench,coverage,mutants
+
+# The test command: the function checks of the sign-off, the flow through placement with its own
+# checks, and the early sign-off run on the stitched placement.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
+	$(MAKE) ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
 
 tool-versions:
 	$(tool_versions)
