@@ -440,9 +440,10 @@ meaning, as in any APB3 slave. An access that starts in the first cycle after th
 Scan and test ports
 -------------------
 
-In functional operation ``scan_en`` and ``scan_mode`` must be held at 0. In the RTL ``scan_in`` is
-not read and ``scan_out`` is driven low. The chains are stitched in the layout, where each chain
-stays within one clock domain. In shift mode both clocks run at 10 ns, ``scan_en`` and ``scan_mode``
+In functional operation ``scan_en`` and ``scan_mode`` must be held at 0, ``scan_in`` is not read
+and ``scan_out`` has no meaning. In the RTL ``scan_out`` is driven low. The chains are stitched in
+the layout, where each chain stays within one clock domain, and each ``scan_out`` then follows the
+last flop of its chain in functional operation as well. In shift mode both clocks run at 10 ns, ``scan_en`` and ``scan_mode``
 are 1, and ``scan_mode`` takes both reset pins straight to the flops. Chain lengths are given by the
 stitching step.
 

@@ -435,8 +435,6 @@ module drq_tb;
 
     if ($isunknown(drain_ready))
       fail("drain_ready is unknown");
-    if (scan_out !== '0)
-      fail($sformatf("scan_out is %b in functional operation", scan_out));
     ready = drain_ready === 1'b1;
     check_ready(ready);
     check_writeback();
