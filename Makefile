@@ -19,8 +19,9 @@ include scripts/checks.mk
 
 export DESIGN_TOP
 
-.PHONY: all synth floorplan place equiv check-floorplan check-floorplan-bad ci-flow ci tool-versions FORCE
-all: place
+.PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci signoff \
+	tool-versions FORCE
+all: gds picture views
 
 # A stage is redone only when the content of its inputs or settings changes. Each target depends on a
 # hash file that is rewritten only when the hash differs, and make then compares dates as usual.
@@ -43,8 +44,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	$(synthesize) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Layout stages
-STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place
-STAGE_COMMON = flow/load.tcl flow/checks.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
+STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place \
+	cts global_route detail_route eco finish
+STAGE_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
 
 floorplan_input = $(SYNTH_NETLIST)
 floorplan_files = $(NORTH_PIN_ORDER)
@@ -55,6 +57,11 @@ global_place_input = $(FLOW_DIR)/scan_swap.odb
 scan_stitch_input = $(FLOW_DIR)/global_place.odb
 resize_input = $(FLOW_DIR)/scan_stitch.odb
 detail_place_input = $(FLOW_DIR)/resize.odb
+cts_input = $(FLOW_DIR)/detail_place.odb
+global_route_input = $(FLOW_DIR)/cts.odb
+detail_route_input = $(FLOW_DIR)/global_route.odb
+eco_input = $(FLOW_DIR)/detail_route.odb
+finish_input = $(FLOW_DIR)/eco.odb
 
 define stage_rules
 $(FLOW_DIR)/$(1).hash: $$($(1)_input) FORCE
@@ -69,6 +76,75 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/detail_place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/detail_route.odb
+eco: $(FLOW_DIR)/eco.odb
+
+# Final layout
+FINAL = $(FLOW_DIR)/6_final
+GDS_DIR = $(BUILD)/gds
+PYTHON_EXE ?= python3
+
+finish: $(FLOW_DIR)/finish.odb
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
+	@mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH_FILE) \
+		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(GDS_DIR)/merge.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# Picture of the routed block, drawn offscreen
+PICTURE = $(GDS_DIR)/$(DESIGN_TOP).png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW_DIR)/finish.odb flow/picture.tcl
+	@mkdir -p $(GDS_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_FILE=$@ \
+	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(GDS_DIR)/picture.log; test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views
+# Each corner's timing model comes from a session of its own.
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = slow fast
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+	$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).sdc \
+	$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP)_north_pins.txt
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(FLOW_DIR)/finish.odb flow/views.tcl flow/checks.tcl \
+		$(wildcard $(dir $(SDC_FILE))*.sdc)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) FLOW_INPUT=$(FINAL).odb \
+	$(run_stage) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/finish.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=abstract VIEWS_DIR=$(VIEWS_DIR) FLOW_INPUT=$(FINAL).odb \
+	$(run_stage) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/finish.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL).v $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).sdc: $(FLOW_DIR)/finish.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL).func.sdc $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(FLOW_DIR)/finish.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL).shift.sdc $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_north_pins.txt: $(NORTH_PIN_ORDER)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # Floorplan and scan check, on the last placed DEF
 CHECK_STAGE ?= detail_place
@@ -122,6 +198,11 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
+
+# The whole sign-off on the final layout, then the checks that the command does not make
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
+	$(MAKE) own-checks CHECKS_STAGE=6_final
 
 tool-versions:
 	$(tool_versions)

@@ -14,13 +14,19 @@ proc macros_of {master_name} {
 }
 
 # Every warning that reading the constraints gives means that one of them matched nothing or did nothing.
-proc read_constraints {sdc log} {
+proc read_constraints {sdc log {mode ""}} {
     log_begin $log
-    read_sdc $sdc
+    if {$mode eq ""} {
+        read_sdc $sdc
+    } else {
+        read_sdc -mode $mode $sdc
+    }
     log_end
     set file [open $log]
     set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-[0-9]+\].*$} [read $file]]
     close $file
+    # A mode with several scenes draws a notice on every read, which says nothing of the constraints.
+    set warnings [lsearch -all -inline -not $warnings {*STA-1556*}]
     if {[llength $warnings]} {
         error "constraints in $sdc match nothing or do nothing:\n[join $warnings \n]"
     }
@@ -86,5 +92,50 @@ proc check_supplies {} {
             error "supply net [$net getName] has no pin"
         }
         check_power_grid -net [$net getName]
+    }
+}
+
+# Markers in the router's report. A missing report means that the check did not run.
+proc count_markers {report} {
+    if {![file exists $report]} {
+        error "no report $report from the router"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# scan_en reaches every scan flop and clock gate through a tree of buffers and inverters, which the
+# electrical repair builds. No net of the tree may drive more than the given number of loads.
+proc check_scan_enable_tree {port max_fanout} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set reached [dict create]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set loads [lmap term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set term
+            }]
+            if {[llength $loads] > $max_fanout} {
+                error "net [$net getName] of the $port tree drives [llength $loads] loads"
+            }
+            foreach term $loads {
+                set inst [$term getInst]
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    dict set reached [$inst getName] 1
+                }
+            }
+        }
+        set nets $next
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SE] ne "NULL" && ![dict exists $reached [$inst getName]]} {
+            error "$port does not reach [$inst getName] through its tree"
+        }
     }
 }

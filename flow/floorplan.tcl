@@ -62,19 +62,54 @@ place_macro -macro_name [$param_ram getName] -location [list $core_left $core_bo
 set pairs [expr {$::env(LANES) / 2}]
 set band_width [expr {$core_width / $pairs}]
 set param_channel_edge [expr {$core_left + $param_width + $::env(PARAM_RAM_CHANNEL)}]
+
+# Pin access
+# The accumulator macros' M4 pins are 24 nm long, and the macros' own supply rails start 24 nm further
+# in. A via dropped onto a pin from a track above spreads its M4 enclosure into that gap, and the router
+# then leaves spacing faults that it cannot clear. So no track of the access layer may cross a pin.
+# Bank 0 moves east until the first track beyond its pins' inner edge clears them by a small margin, and
+# bank 1 abuts it, which leaves its pins between two tracks as well.
+set access_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $::env(MACRO_PIN_ACCESS_LAYER)]]
+set track_xs [$access_grid getGridX]
+set track_origin [lindex $track_xs 0]
+set track_pitch [expr {[lindex $track_xs 1] - $track_origin}]
+set pin_clearance [expr {round($::env(MACRO_PIN_CLEARANCE) * $dbu)}]
+
+set pair_left [dict create]
 foreach inst [macros_of $::env(ACC_RAM_MASTER)] {
     if {![regexp $::env(ACC_RAM_REGEXP) [string map {\\ {}} [$inst getName]] -> pair bank]} {
         error "cannot tell the lane pair and bank of [$inst getName]"
     }
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
     set middle [expr {$core_left + ($pair + 0.5) * $band_width}]
     if {$pair == 0} {
         set middle [expr {max($middle, $param_channel_edge + $width)}]
     }
+    if {![dict exists $pair_left $pair]} {
+        set left [expr {round(($middle - $width) * $dbu)}]
+        set inner [expr {$left + [lindex [macro_pin_edge $master] 1] + $pin_clearance}]
+        set left [expr {$left + ($track_origin - $inner) % $track_pitch}]
+        dict set pair_left $pair $left
+    }
+    set left [dict get $pair_left $pair]
     if {$bank == 0} {
-        place_macro -macro_name [$inst getName] -location [list [expr {$middle - $width}] $core_bottom] -orientation R0
+        set x [expr {double($left) / $dbu}]
+        place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
     } else {
-        place_macro -macro_name [$inst getName] -location [list $middle $core_bottom] -orientation MY
+        set x [expr {double($left + [$master getWidth]) / $dbu}]
+        place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY -exact
+    }
+}
+
+foreach inst [macros_of $::env(ACC_RAM_MASTER)] {
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        set box [$term getBBox]
+        set track [expr {[$box xMin] + ($track_origin - [$box xMin]) % $track_pitch}]
+        if {$track <= [$box xMax]} {
+            error "a $::env(MACRO_PIN_ACCESS_LAYER) track crosses pin [$inst getName]/[[$term getMTerm] getName]"
+        }
     }
 }
 check_macros

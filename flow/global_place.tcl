@@ -4,7 +4,35 @@ source flow/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# Parameter word register
+# The word register belongs at the parameter macro. Left free, the placer strung its flops along the
+# strip towards their lanes, and the macro's read data, which leaves from the lower end of its pin
+# edge, ran east under and over band 0's pair. Global routing overflowed there, in the south margin and
+# at the pair's pin edges. A region holds the flops in the rows above the macro, so that the read data
+# runs up the channel and the register's long wires to the lanes pass above the macro pairs.
+set dbu [$block getDefUnits]
+set param_box [[lindex [macros_of $::env(PARAM_RAM_MASTER)] 0] getBBox]
+set core [$block getCoreArea]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set region [odb::dbRegion_create $block param_word]
+odb::dbBox_create $region [$core xMin] [expr {[$param_box yMax] + round($halo_y * $dbu)}] \
+    [expr {[$param_box xMax] + round($halo_x * $dbu)}] [$core yMax]
+set group [odb::dbGroup_create $region param_word]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $::env(PARAM_WORD_REGISTERS) [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {!$members} {
+    error "no instance matches PARAM_WORD_REGISTERS"
+}
+puts "Parameter word register: $members flops in region param_word"
+
+# Global routing crowded the macros' pin edges, so the placer also looks at routes and spreads the
+# cells where they crowd.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -4,8 +4,18 @@ source flow/checks.tcl
 
 set out $::env(FLOW_DIR)/$::env(FLOW_STAGE)
 
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+# Stages from the clock tree on time both modes at the slow and the fast corner. They set
+# all_scenes before sourcing this file.
+set all_scenes [expr {[info exists all_scenes] && $all_scenes}]
+set corner_libs [dict create slow [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+if {$all_scenes} {
+    dict set corner_libs fast [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+}
+set read_libs {}
+foreach lib [concat {*}[dict values $corner_libs]] {
+    if {$lib in $read_libs} continue
     read_liberty $lib
+    lappend read_libs $lib
 }
 
 if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
@@ -20,7 +30,22 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
     link_design $::env(DESIGN_TOP)
 }
 
-read_constraints $::env(SDC_FILE) $out.sdc.log
+# Modes and scenes
+# The macros have a typical view only, which serves at both corners.
+# The scenes come first, because the port budgets of a built tree are taken at each of them.
+if {$all_scenes} {
+    foreach mode {func shift} {
+        set_mode $mode
+        dict for {corner libs} $corner_libs {
+            define_scene ${mode}_$corner -mode $mode -liberty $libs
+        }
+    }
+    read_constraints $::env(SDC_FILE) $out.sdc.log func
+    read_constraints $::env(SHIFT_SDC_FILE) $out.shift.sdc.log shift
+    set_mode func
+} else {
+    read_constraints $::env(SDC_FILE) $out.sdc.log
+}
 
 # Wire parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -32,6 +57,23 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+
+# Layer and inner edge of a macro's signal pins, in the macro's own coordinates, for a macro whose
+# pins all stand on its west edge
+proc macro_pin_edge {master} {
+    set edge 0
+    set layer ""
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                set edge [expr {max($edge, [$box xMax])}]
+                set layer [[$box getTechLayer] getName]
+            }
+        }
+    }
+    return [list $layer $edge]
+}
 
 # The equivalence check compares the layout with the RTL, whose scan outputs are tied low, so it gets a
 # copy of the netlist without them. The ports go from the design, so this comes last in a stage.

@@ -13,7 +13,11 @@ export LIB_FILES = \
 	$(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 export SDC_FILE = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export SIGNOFF_SDC_DIR = /opt/signoff
 
 # Synthesis
@@ -42,9 +46,12 @@ export PARAM_RAM_MASTER = fakeram7_64x256
 export PARAM_RAM_CHANNEL = 15
 # Lane pair and bank of an accumulator macro, from its instance name
 export ACC_RAM_REGEXP = \[([0-9]+)\].*u_bank([01])
+# Accumulator pins stand clear of the tracks of the layer above them, by this much at their inner edge (um).
+export MACRO_PIN_ACCESS_LAYER = M5
+export MACRO_PIN_CLEARANCE = 0.008
 floorplan_vars = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V \
 	NORTH_CONTROL_PITCH SOUTH_PIN_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANES ACC_RAM_MASTER PARAM_RAM_MASTER \
-	PARAM_RAM_CHANNEL ACC_RAM_REGEXP
+	PARAM_RAM_CHANNEL ACC_RAM_REGEXP MACRO_PIN_ACCESS_LAYER MACRO_PIN_CLEARANCE
 
 # Tap cells
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
@@ -62,7 +69,9 @@ scan_swap_vars = SCAN_SWAP_FROM SCAN_SWAP_TO
 # Global placement
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
-global_place_vars = PLACE_DENSITY PLACE_SEED
+# Flops of the parameter word register, which are held beside the parameter macro
+export PARAM_WORD_REGISTERS = u_param_port.param_word*
+global_place_vars = PLACE_DENSITY PLACE_SEED PARAM_WORD_REGISTERS PARAM_RAM_MASTER MACRO_PLACE_HALO
 
 # Scan stitching
 export SCAN_CHAINS_CORE = 8
@@ -77,3 +86,47 @@ resize_vars = PORT_BUFFER_CELL
 # Each lane's accumulate loop ends at its S3 sum register: a format pattern with the lane index.
 export LOOP_LANE_REGISTERS = *g_lane\[%d\]*u_accumulate.sum_s3*
 detail_place_vars = LOOP_LANE_REGISTERS
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+cts_vars = FAST_LIB_FILES SHIFT_SDC_FILE CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER MACRO_CLOCK_BUFFER \
+	SETUP_MARGIN HOLD_MARGIN LANES LOOP_LANE_REGISTERS
+
+# Global route
+# Share of each layer's tracks kept back from global routing, as layer range and share. M2 and M3
+# give the cells' pin access and keep a fifth, the upper layers carry only through wiring.
+export ROUTING_LAYER_ADJUSTMENT = M2-M3 0.2 M4-M7 0.05
+# Layers whose share is kept back for the pins of cells, and given back in the die margin
+export PIN_ACCESS_LAYERS = M2 M3
+export ROUTING_ITERATIONS = 100
+global_route_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTING_ITERATIONS SETUP_MARGIN HOLD_MARGIN \
+	LANES LOOP_LANE_REGISTERS ACC_RAM_MASTER MACRO_PIN_ACCESS_LAYER PIN_ACCESS_LAYERS
+
+# Detailed route
+detail_route_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER RCX_RULES LANES LOOP_LANE_REGISTERS
+
+# Timing ECO on the routed layout
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+eco_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN LANES \
+	LOOP_LANE_REGISTERS
+
+# Finish
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Largest fanout of a net in the scan enable tree, as at the clock tree's leaves
+export SCAN_ENABLE_MAX_FANOUT = 64
+finish_vars = FAST_LIB_FILES SHIFT_SDC_FILE RCX_RULES FILL_CELLS SCAN_ENABLE_MAX_FANOUT LANES LOOP_LANE_REGISTERS
+
+# GDS merge and picture
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+# The SRAM macros ship without a layout and stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export PICTURE_WIDTH = 1600

@@ -1,0 +1,95 @@
+# Timing and clock reports of the stages after the clock tree
+
+# Worst and total negative slack of each scene, setup and hold, as lines of the report and the log.
+proc report_scene_slack {report stage} {
+    set file [open $report a]
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        foreach {check delay} {setup max hold min} {
+            set ends [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach end $ends {
+                set total [expr {$total + [get_property $end slack]}]
+            }
+            set worst [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack \
+                -group_path_count 1] 0]
+            set line [format "%s %s %s wns %.1f tns %.1f failing %d" $stage $scene $check \
+                [get_property $worst slack] $total [llength $ends]]
+            puts $file $line
+            puts $line
+        }
+    }
+    close $file
+}
+
+# Slack of each lane's accumulate loop, in its own path group.
+proc report_loop_groups {report stage} {
+    set file [open $report a]
+    for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+        set registers [get_cells -quiet [format $::env(LOOP_LANE_REGISTERS) $lane]]
+        if {![llength $registers]} {
+            error "no loop registers of lane $lane match LOOP_LANE_REGISTERS"
+        }
+        group_path -name loop_lane$lane -to $registers
+        set path [lindex [find_timing_paths -scenes func_slow -path_group loop_lane$lane -group_path_count 1] 0]
+        set line [format "%s loop_lane%d slack %.1f" $stage $lane [get_property $path slack]]
+        puts $file $line
+        puts $line
+    }
+    close $file
+}
+
+# Clock pins of the registers that take an input port or drive an output port
+proc port_registers {ports} {
+    set pins [dict create]
+    foreach port [get_ports $ports] {
+        if {[get_property $port direction] eq "input"} {
+            foreach end [get_fanout -from $port -endpoints_only] {
+                set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $end]]/CLK"]
+                if {[llength $clock_pin]} {
+                    dict set pins [get_full_name $clock_pin] $clock_pin
+                }
+            }
+        } else {
+            foreach start [get_fanin -to $port -startpoints_only] {
+                if {[get_property $start direction] ne "input"} continue
+                dict set pins [get_full_name $start] $start
+            }
+        }
+    }
+    return [dict values $pins]
+}
+
+# Clock arrival at one register clock pin and scene, midway between early and late; empty where the
+# register is on another clock
+proc clock_arrival {pin scene clock} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Spread of the clock arrival over the registers of a group of ports, at each corner of a mode
+proc report_port_clocks {report stage name clock ports} {
+    set pins [port_registers $ports]
+    if {![llength $pins]} {
+        error "no registers at the ports of $name"
+    }
+    set file [open $report a]
+    foreach scene {func_slow func_fast} {
+        set arrivals [lsearch -all -inline -not [lmap pin $pins {clock_arrival $pin $scene $clock}] {}]
+        if {![llength $arrivals]} {
+            error "no register at the ports of $name is on $clock"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late [tcl::mathfunc::max {*}$arrivals]
+        set line [format "%s %s %s: %d registers on %s, insertion mean %.1f min %.1f max %.1f, skew %.1f, farthest from mean %.1f" \
+            $stage $scene $name [llength $arrivals] $clock $mean $early $late [expr {$late - $early}] \
+            [expr {max($late - $mean, $mean - $early)}]]
+        puts $file $line
+        puts $line
+    }
+    close $file
+}
