@@ -15,7 +15,7 @@ read_def $::env(CHECK_DEF)
 set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 set tree_built 1
 foreach term [$clock_net getITerms] {
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$term getInst] getMaster]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
         set tree_built 0
     }
 }

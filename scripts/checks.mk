@@ -7,6 +7,7 @@ CASES_DIR = tests/cases
 CHECKS_STAGE ?= detail_place
 CHECKS_DEF = $(FLOW_DIR)/$(CHECKS_STAGE).def
 CHECKS_NETLIST = $(FLOW_DIR)/$(CHECKS_STAGE).v
+CHECKS_SPEF ?= $(FLOW_DIR)/$(CHECKS_STAGE).spef
 CHECKS_LAYOUT = $(if $(filter $(CHECKS_STAGE),$(STAGES)),$(FLOW_DIR)/$(CHECKS_STAGE).odb,$(CHECKS_DEF))
 
 # Netlist for the reset simulation of gates
@@ -138,7 +139,7 @@ check-utilization-bad: $(FLOW_DIR)/floorplan.odb
 
 # Loop closure
 check-loop-groups: $(CHECKS_LAYOUT)
-	CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(FLOW_DIR)/$(CHECKS_STAGE).spef $(openroad_check) scripts/check_loop_groups.tcl 2>&1 \
+	CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) $(openroad_check) scripts/check_loop_groups.tcl 2>&1 \
 		| grep -v '^\[INFO\|STA-1212'; test $${PIPESTATUS[0]} -eq 0
 
 # Bad input: lane 3's loop registers moved to the east end of the strip.
