@@ -20,7 +20,7 @@ include scripts/checks.mk
 export DESIGN_TOP
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci signoff \
-	tool-versions FORCE
+	readme-picture tool-versions FORCE
 all: gds picture views
 
 # A stage is redone only when the content of its inputs or settings changes. Each target depends on a
@@ -104,6 +104,13 @@ $(PICTURE): $(FLOW_DIR)/finish.odb flow/picture.tcl
 	@mkdir -p $(GDS_DIR)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_FILE=$@ \
 	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(GDS_DIR)/picture.log; test $${PIPESTATUS[0]} -eq 0
+
+# The README's picture, scaled down from the routed block's
+README_PICTURE = doc/images/$(DESIGN_TOP).png
+
+readme-picture: $(PICTURE)
+	@mkdir -p $(dir $(README_PICTURE))
+	convert $(PICTURE) -resize 1000x -colors 64 $(README_PICTURE)
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own.
@@ -202,7 +209,7 @@ ci:
 # The whole sign-off on the final layout, then the checks that the command does not make
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
-	$(MAKE) own-checks CHECKS_STAGE=6_final
+	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef
 
 tool-versions:
 	$(tool_versions)
