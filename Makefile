@@ -209,7 +209,7 @@ ci:
 # The whole sign-off on the final layout, then the checks that the command does not make
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
-	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef
+	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef RESET_NETLIST=$(FLOW_DIR)/6_final.v
 
 tool-versions:
 	$(tool_versions)
