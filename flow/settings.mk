@@ -101,8 +101,10 @@ cts_vars = FAST_LIB_FILES SHIFT_SDC_FILE CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW 
 
 # Global route
 # Share of each layer's tracks kept back from global routing, as layer range and share. M2 and M3
-# give the cells' pin access and keep a fifth, the upper layers carry only through wiring.
-export ROUTING_LAYER_ADJUSTMENT = M2-M3 0.2 M4-M7 0.05
+# give the cells' pin access and keep a share for it, the upper layers carry only through wiring.
+# M3 keeps less than M2: at the north edge the drain pins come down through M3 into the input
+# registers, and a fifth left one edge there over by a track that the detailed router had free.
+export ROUTING_LAYER_ADJUSTMENT = M2 0.2 M3 0.15 M4-M7 0.05
 # Layers whose share is kept back for the pins of cells, and given back in the die margin
 export PIN_ACCESS_LAYERS = M2 M3
 export ROUTING_ITERATIONS = 100
