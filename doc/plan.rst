@@ -360,9 +360,10 @@ Outline
 
 The outline is a 5:1 strip with the array on the north and the writeback staging buffer on the
 south, and its length is set by the array's column span. The architecture estimated about 50,000
-cells and 7,700 um2 of cells. The first synthesis at ``LANES`` = 8 gave 41,831 cells, 10,113 of them
-registers, with 6,394 um2 of standard cells, so the slice is 16% under the estimate in cells. At
-``LANES`` = 4 it gave 21,917 cells, so 8 is the legal value nearest the estimate. No logic was added
+cells and 7,700 um2 of cells. The first synthesis at ``LANES`` = 8 gave 41,175 cells, and at
+``LANES`` = 4 21,917, so 8 is the legal value nearest the estimate. At the RTL freeze synthesis gives
+42,015 cells, 10,113 of them registers, with 6,416 um2 of standard cells, so the slice is 16% under
+the estimate in cells. No logic was added
 or taken out to meet the figure. The nine macros add 3,803 um2:
 
 =========================  ===============  =====  ===========
@@ -372,18 +373,18 @@ Macro                      Size (um)        Count  Area (um2)
 ``fakeram7_64x256``        33.25 x 46.8     1      1,556
 =========================  ===============  =====  ===========
 
-At the starting utilization of 53% the core needs (6,394 + 3,803) / 0.53 = 19,240 um2. The die is
+At the starting utilization of 53% the core needs (6,416 + 3,803) / 0.53 = 19,281 um2. The die is
 5:1 and the core sits 2.16 um (eight rows) inside it on every side, so a die of height h gives a
 core of (5h - 4.32) x (h - 4.32) um, which must equal that area. The floorplan script solves the
 quadratic, rounds the core height to whole 0.27 um rows and the width to the placement grid, and
-gets a core of 319.518 x 60.210 um (19,238 um2, 53.00%) in a die of 323.838 x 64.530 um (20,897
+gets a core of 318.816 x 60.480 um (19,282 um2, 53.00%) in a die of 323.136 x 64.800 um (20,939
 um2). All positions below snap to the placement grid. The floorplan script recomputes these figures
 from every new netlist, so they hold for the synthesis named in the README.
 
 Bands
 ~~~~~
 
-The strip is cut into four lane-pair bands of equal width, 79.88 um each, under their own lanes'
+The strip is cut into four lane-pair bands of equal width, 79.70 um each, under their own lanes'
 drain pins. Each band holds its pair's input registers and delay lines in the rows under the pins,
 its two accumulator macros on the south edge, the loop logic at the macro pins, and the
 requantizers around them. Each lane's transposer bytes stay in its band. The west end of band 0
@@ -402,23 +403,24 @@ middle, so that the rows between the two leave room for placement.
 Macro               Band   Lower-left corner (um)     Orientation  Pins face
 ==================  =====  =========================  ===========  =============
 parameters          0      (2.160, 2.160)             MY           east
-lane pair 0 bank 0  0      (50.410, 2.160)            R0           west
-lane pair 0 bank 1  0      (58.770, 2.160)            MY           east
-lane pair 1 bank 0  1      (113.619, 2.160)           R0           west
-lane pair 1 bank 1  1      (121.979, 2.160)           MY           east
-lane pair 2 bank 0  2      (193.499, 2.160)           R0           west
-lane pair 2 bank 1  2      (201.859, 2.160)           MY           east
-lane pair 3 bank 0  3      (273.378, 2.160)           R0           west
-lane pair 3 bank 1  3      (281.738, 2.160)           MY           east
+lane pair 0 bank 0  0      (50.428, 2.160)            R0           west
+lane pair 0 bank 1  0      (58.788, 2.160)            MY           east
+lane pair 1 bank 0  1      (113.356, 2.160)           R0           west
+lane pair 1 bank 1  1      (121.716, 2.160)           MY           east
+lane pair 2 bank 0  2      (193.084, 2.160)           R0           west
+lane pair 2 bank 1  2      (201.444, 2.160)           MY           east
+lane pair 3 bank 0  3      (272.764, 2.160)           R0           west
+lane pair 3 bank 1  3      (281.124, 2.160)           MY           east
 ==================  =====  =========================  ===========  =============
 
-The two banks of a pair abut, and their shared edge is the band's middle, so the pairs of bands 1
-to 3 meet at 121.98, 201.86 and 281.74 um. Band 0's pair moves east to 58.77 um, so that 15 um
+The two banks of a pair abut, and their shared edge lies at the band's middle, moved east by less
+than one M5 track pitch so that no track crosses a macro pin (see Routing). The pairs of bands 1 to
+3 meet at 121.72, 201.44 and 281.12 um. Band 0's pair moves east to 58.79 um, so that 15 um
 of rows stay free between the parameter macro and bank 0 for the parameter macro's pins and the
 APB logic. Every macro has a 2.16 um halo, in which no cell is placed, so 10.7 um of rows remain
 between the two halos. ASAP7 rows narrower than about 14 um beside a macro can miss their tap cells,
 and the tap rule of the early sign-off run covers these rows. The rows above the accumulator macros
-are 24.5 um tall and those above the parameter macro 11.3 um. Lane 0's input registers and delay
+are 24.7 um tall and those above the parameter macro 11.5 um. Lane 0's input registers and delay
 line sit in the rows above the parameter macro, next to the APB logic.
 
 Parameter words leave the macro's output register and reach the lanes' next sets in one register
@@ -438,7 +440,7 @@ west       M4, M6  clocks, resets, scan ports and APB, placed by the pin placer 
 =========  ======  ===================================================================================
 
 The lane parts follow the array's column order from west (lane 0) to east, and the pin order file
-(``flow/north_pins.txt``) lists them in that order for the integrator. Each part is 40.5 um wide,
+(``flow/north_pins.txt``) lists them in that order for the integrator. Each part is 40.4 um wide,
 so lane l's 32 data pins sit at a pitch of about 1.26 um. The drain control pins and
 ``drain_ready`` sit at the middle because the row metadata and the ready fan-out reach every lane
 at the least distance from there. The 17 of them take 8.2 um, which lanes 3 and 4 give up at the
@@ -448,13 +450,29 @@ the gather meets.
 Power
 ~~~~~
 
-The standard-cell rails run on M1 and M2 along every row. Narrow M5 straps every 10.8 um tie the
-rails to a mesh of M8 horizontal and M9 vertical straps at the same pitch, and the block's supply pins are the M9
-straps themselves, so the integrator feeds every part of the strip from above and the static drop
-stays local. A rail segment is then fed from both ends at most 5.4 um away. Over each macro, a macro
-grid of M5 straps reaches the macro's M4 supply pins and ties them to the M8 mesh, with the same 2 um
-halo as placement. The strap widths are set by the first IR analysis, which uses the macro powers
-above and the activity of the workload run, against the limit of 3% per rail.
+The standard-cell rails run on M1 and M2 along every row. Above them a lower mesh of vertical M5
+and horizontal M6 straps at a pitch of 5.4 um ties the rails together, and an upper mesh of M7
+(21.6 um pitch), M8 and M9 (both 10.8 um) carries the current down from the block's supply pins,
+which are the M9 straps themselves. The integrator therefore feeds every part of the strip from
+above, and the static drop stays local.
+
+=======  ==========  ===========  =========  ================================
+Layer    Direction   Width (um)   Pitch      Role
+=======  ==========  ===========  =========  ================================
+M1, M2   horizontal  0.018        row        cell rails
+M5       vertical    0.12         5.4        lower mesh, and over the macros to their M4 pins
+M6       horizontal  0.288        5.4        lower mesh
+M7       vertical    0.544        21.6       upper mesh
+M8       horizontal  1.6          10.8       upper mesh
+M9       vertical    1.6          10.8       supply pins
+=======  ==========  ===========  =========  ================================
+
+Over each macro the M5 straps drop vias onto the macro's M4 supply pins, with the same 2.16 um halo
+as placement. The vias between the upper layers use a cut pitch that the design rules accept
+(0.078 um from M6 to M8, 0.114 um from M8 to M9). For the IR analysis each accumulator macro draws
+2.0 mW and the parameter macro 0.4 mW, with the cells' power from the workload run, against the
+limit of 3% per rail. With M9 at 21.6 um, as first built, the drop was 3.49% on VDD and 3.25% on
+VSS at band 0's bank 1, and M9 was brought to the 10.8 um pitch of M8.
 
 Clock tree
 ~~~~~~~~~~
@@ -471,7 +489,28 @@ balanced split makes that skew small by construction, and the tree builder is gi
 Routing
 ~~~~~~~
 
-Signals use M1 to M7. M8 and M9 carry only power.
+Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry only power.
+
+The accumulator macros' M4 pins are 24 nm long, and the macro's own supply rails start 24 nm
+further in. A via that lands on a pin from an M5 track spreads its M4 enclosure into that gap, and
+the router cannot clear the spacing faults that follow. So the floorplan moves each pair east by
+less than one M5 track pitch until no M5 track crosses a pin, and an M5 routing blockage covers the
+76 nm strip between the pins and the macro's obstruction. A trial route without these left 1,559
+markers, 97% of them at those pins, and none with them.
+
+The 256 parameter word flops at the parameter macro's output are held in a placement region in the
+rows above the parameter macro. Spread along band 0, their read data ran under band 0's macro pair,
+and global routing overflowed there.
+
+Flow
+~~~~
+
+The flow is a sequence of the team's own stage scripts, each saving its database and DEF:
+floorplan, tap cells, power grid, scan flop swap, global placement, scan stitching, port buffers and
+repair, detailed placement, clock tree with repair at both corners, global route with repair,
+detailed route, an ECO stage that repairs on extracted parasitics and reroutes only the changed
+nets, and filler. The GDS merge, the layout picture and the hand-off views follow. The slice is
+one flat level, so the sign-off times it whole and no timing script across a hierarchy is needed.
 
 Module list
 -----------
