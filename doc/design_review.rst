@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked from the
 requirements and the plan alone. Findings S1 to S6, M1 to M7 and N1 come from that review. Cases R1
 to R3 come from a second review of the revised plan. Every fix below is part of the plan and of the
-DRQ slice interface. The status column gives the result of the bench runs, the flow and the early
+DRQ slice interface. The status column gives the result of the bench runs, the flow and the whole
 sign-off run of the commit that the README names.
 
 .. list-table::
@@ -72,8 +72,9 @@ sign-off run of the commit that the README names.
      - serious
      - The sum copies at S3 to S5 and their tags belong to the accumulate gate, which is open while
        any valid row is in S0 to S5. The requantizer gate covers only its arithmetic.
-     - ``test=hazards`` on RTL and netlist, with the clock gates in place
-     - passes on RTL; netlist with the full sign-off
+     - ``test=hazards`` on RTL and netlist (the sign-off's gate-level runs), with the clock gates in
+       place
+     - passes on RTL, on the synthesized and the routed netlist
    * - M1
      - The deskew was written for eight lanes. At ``LANES`` = 4 lane 3 waited four beats, and the
        latency grew to 13 cycles.
@@ -134,7 +135,7 @@ sign-off run of the commit that the README names.
        writeback ports take their delays from the named entries and their driver and load from the
        general one, and ``drain_ready`` keeps its 10 fF load.
      - port budget check of the sign-off run
-     - not run yet
+     - passes
    * - R1
      - Single-split tiles of 8 and 6 rows run back to back in bank 0. Only the second needs a close,
        at its row 5, which enters S0 eight cycles after the first tile's row 5, less than one

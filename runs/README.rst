@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV and the 28 ps setup uncertainty, hold at the worst of SS and FF. Before the clock tree
 the clocks are ideal, and before detailed routing the parasitics are estimated. Each record gives
-the paths, the cause, the fix and the figures before and after.
+the paths, the cause, the fix and the figures before and after. Area is the placed standard cells and
+macros. ``signoff.csv`` holds the figures of the last whole sign-off run, written by its
+``--record`` option, and the sign-off's record check compares later runs against it.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +56,39 @@ the paths, the cause, the fix and the figures before and after.
      - 40 edges (trial route)
      - not run
      - 11,252
+   * - Clock tree and routing
+     - 9c66ca6
+     - GDS
+     - +54.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 12,108
+   * - First full sign-off
+     - 9c66ca6
+     - sign-off (25 checks pass, gatesim, power, ir and record fail)
+     - +54.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 12,108
+   * - Power grid and the final sign-off, M9 at 10.8 um
+     - (working tree before f5813a0)
+     - GDS, IR 3.43%
+     - +47.8 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - not read
+   * - Power grid and the final sign-off, M7 and M9 at 10.8 um
+     - f5813a0
+     - sign-off, SIGNOFF PASS
+     - +35.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,944 (8,141 cells, 3,803 macros)
