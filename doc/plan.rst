@@ -379,7 +379,9 @@ core of (5h - 4.32) x (h - 4.32) um, which must equal that area. The floorplan s
 quadratic, rounds the core height to whole 0.27 um rows and the width to the placement grid, and
 gets a core of 318.816 x 60.480 um (19,282 um2, 53.00%) in a die of 323.136 x 64.800 um (20,939
 um2). All positions below snap to the placement grid. The floorplan script recomputes these figures
-from every new netlist, so they hold for the synthesis named in the README.
+from every new netlist. The RTL is frozen at commit f5813a0, whose RTL has been unchanged since
+c450338, and the outline is frozen with it: a die of 323.136 x 64.800 um (20,939 um2) around a core
+of 318.816 x 60.480 um. A later RTL change needs a reason from a report, a review or a failing test.
 
 Bands
 ~~~~~
