@@ -11,21 +11,27 @@ Views
 
 ``make views`` builds every hand-off view from the routed database into ``build/views``.
 
-===========================  ==========================================================
-View                         Contents
-===========================  ==========================================================
-``drq.gds``                  Layout, merged with the standard cells. The nine SRAM macros are
-                             empty cells of the same names, to be replaced by the memory
-                             supplier's layouts at the chip level.
-``drq.lef``                  Abstract with pins, obstructions on M1 to M7 and the M9 supply straps
-``drq_slow.lib``             Timing model at SS, 0.63 V, 100 C
-``drq_fast.lib``             Timing model at FF
-``drq.v``                    Netlist without fill cells
-``drq_slow.spef``,           Parasitics of the routed block at each corner
-``drq_fast.spef``
-``drq.sdc``, ``drq_shift.sdc``  Constraints of the functional and scan shift modes
-``drq_north_pins.txt``       Order of the north pins from west to east
-===========================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - ``drq.gds``
+     - Layout, merged with the standard cells. The nine SRAM macros are empty cells of the same
+       names, to be replaced by the memory supplier's layouts at the chip level.
+   * - ``drq.lef``
+     - Abstract with the signal pins, obstructions on M1 to M8 and the M9 supply straps as pins
+   * - ``drq_slow.lib``, ``drq_fast.lib``
+     - Timing models at SS (0.63 V, 100 C) and at FF, each written in a session of its own
+   * - ``drq.v``
+     - Netlist without fill cells
+   * - ``drq_slow.spef``, ``drq_fast.spef``
+     - Parasitics of the routed block at each corner
+   * - ``drq.sdc``, ``drq_shift.sdc``
+     - Constraints of the functional and scan shift modes
+   * - ``drq_north_pins.txt``
+     - Order of the north pins from west to east
 
 The SRAM figures of the timing models rest on the kit's abstract macro views, which have a single
 typical corner, so they are estimates until the real memories are characterized.
@@ -48,9 +54,10 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (937.5 ps) and ``apb_clk`` (10 ns) are asynchronous to each other and both enter on the
-west edge. The ``core_clk`` period must be at most a quarter of the ``apb_clk`` period. The drain
-input registers along the north edge are balanced to one arrival, which the timing models give as
-the clock's latency, so the array's drain timing can be closed against that figure.
+west edge. The ``core_clk`` period must be at most a quarter of the ``apb_clk`` period. The 273 drain
+input registers along the north edge see the clock within 6.6 ps of their mean arrival at both
+corners (260 ps at SS and 156 ps at FF in the routed block), and the timing models carry that
+latency in their port arcs.
 
 Both resets are asynchronous at the pins and active low. At power-up both must be held low together
 for at least four ``apb_clk`` cycles, with both clocks running. After that each can be asserted
