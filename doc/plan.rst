@@ -337,6 +337,24 @@ to S5 included, and is open while the lane's input shifts or any valid row is in
 gates the requantizer's arithmetic registers. Synchronizers, SRAMs and clock gates each have a
 wrapper module of their own.
 
+Timing exceptions
+-----------------
+
+The constraints hold four kinds of exception, and each has its reason in the constraint files.
+
+- Between ``core_clk`` and ``apb_clk`` every path is bounded by a maximum delay of one core period
+  with clock latency ignored, and hold is not checked, because only the handshake crosses and its
+  synchronizers resolve any overlap.
+- The reset pins are bounded by the same maximum delay instead of being timed to an edge, and their
+  hold is not checked. This is the one exception that stays within one clock. It holds because in
+  functional mode each pin reaches only the first flop of its two-flop synchronizer. The sign-off's
+  crossing check proves that structure on the routed netlist, where the pins are listed as
+  synchronized crossings.
+- ``scan_en`` and ``scan_mode`` are held at 0 by case analysis in functional mode and at 1 in shift
+  mode.
+- Synthesis alone leaves the reset pins' paths out (see the tool notes), and the layout and
+  sign-off read the constraints without that exception.
+
 Scan
 ----
 
