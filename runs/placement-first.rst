@@ -31,7 +31,7 @@ Slack, ps  34.0    60.1    18.9    24.6    57.5    48.0    37.9    33.5
 
 The worst loop path runs from one bit of the stored sum through the forward mux (an AOI221) into
 the 32-bit adder and out at bit 31, about 20 cells deep. The worst path overall ends in the
-requantizer's 33-bit bias add and the 33 x 17-bit multiply. The placed slack meets the milestone's
+requantizer's 33-bit bias add and the 33 x 17-bit multiply. The placed slack meets the placement
 bound of about -47 ps with margin, so no RTL change followed from this run. The figures above come
 from the run of 20 December at commit 26dd010; an earlier run of the same flow gave +6.6 to
 +23.8 ps, with loop slacks between 30.5 and 76.7 ps.
