@@ -2261,73 +2261,6 @@ module drq_tb;
 
   // Main
 
-  bit run_go = 1'b0;
-  bit run_done = 1'b0;
-
-  initial begin
-    wait (run_go);
-    if (test_name == "workload") begin
-      run_workload();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "hazards") begin
-      run_hazards();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "credits") begin
-      run_credits();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "close") begin
-      run_close();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "groups") begin
-      run_groups();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "resets") begin
-      run_resets();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "apb") begin
-      run_apb();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "random") begin
-      run_random();
-      run_done = 1'b1;
-    end
-  end
-
   initial begin
     string text;
     void'($value$plusargs("test=%s", test_name));
@@ -2343,10 +2276,17 @@ module drq_tb;
     if (text != "")
       fail({"reference model:", text});
     start();
-    if (!(test_name inside {"workload", "hazards", "credits", "close", "groups", "resets", "apb", "random"}))
-      fail({"unknown test ", test_name});
-    run_go = 1'b1;
-    wait (run_done);
+    case (test_name)
+      "workload": run_workload();
+      "hazards":  run_hazards();
+      "credits":  run_credits();
+      "close":    run_close();
+      "groups":   run_groups();
+      "resets":   run_resets();
+      "apb":      run_apb();
+      "random":   run_random();
+      default:    fail({"unknown test ", test_name});
+    endcase
     if (model.unknown_rows != 0 && !allow_unknown)
       fail($sformatf("%0d rows had undefined sums", model.unknown_rows));
     $display("test=%s seed=%0d: %0d rows taken in, %0d last splits, %0d blocks closed, %0d beats checked, %0d core cycles",
