@@ -161,7 +161,7 @@ check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def \
 	$(check_floorplan) 2>&1 | tee $(FLOW_DIR)/reports/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-# The check must fail on a layout with a mirrored bank and two north pins out of order.
+# The check must fail on a layout with a mirrored bank, two north pins out of order and a wider die.
 check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/bad
 	python3 tests/cases/bad_floorplan.py $(FLOW_DIR)/$(CHECK_STAGE).def $(FLOW_DIR)/bad/placed.def
@@ -169,6 +169,7 @@ check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	$(check_floorplan) > $(FLOW_DIR)/bad/check.log 2>&1
 	grep -q "bank 1 of lane pair .* is R0, not MY" $(FLOW_DIR)/bad/check.log
 	grep -q "north pins differ from the pin order file" $(FLOW_DIR)/bad/check.log
+	grep -q "die is (.*) um, not the frozen" $(FLOW_DIR)/bad/check.log
 	@echo "Floorplan check fails on the bad layout, as it must"
 
 # Equivalence of the last netlist of the flow against the RTL. The checker runs in the real folder

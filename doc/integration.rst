@@ -39,7 +39,7 @@ typical corner, so they are estimates until the real memories are characterized.
 Placement and pins
 ------------------
 
-The block is a 5:1 strip (323.838 x 64.530 um at the frozen outline, see the DRQ slice plan). Its
+The block is a 5:1 strip of 323.136 x 64.800 um (20,939 um2), the outline frozen at the RTL freeze (see the DRQ slice plan, section Outline). Its
 north edge faces the array, and lane l's 32 data pins sit in the l-th of eight equal parts of that
 edge in the array's column order, so the array's column wires run straight down. The drain control
 pins and ``drain_ready`` sit at the middle of the north edge, the writeback pins at the middle of

@@ -396,10 +396,15 @@ At the starting utilization of 53% the core needs (6,416 + 3,803) / 0.53 = 19,28
 core of (5h - 4.32) x (h - 4.32) um, which must equal that area. The floorplan script solves the
 quadratic, rounds the core height to whole 0.27 um rows and the width to the placement grid, and
 gets a core of 318.816 x 60.480 um (19,282 um2, 53.00%) in a die of 323.136 x 64.800 um (20,939
-um2). All positions below snap to the placement grid. The floorplan script recomputes these figures
-from every new netlist. The RTL is frozen at commit f5813a0, whose RTL has been unchanged since
-c450338, and the outline is frozen with it: a die of 323.136 x 64.800 um (20,939 um2) around a core
-of 318.816 x 60.480 um. A later RTL change needs a reason from a report, a review or a failing test.
+um2). All positions below snap to the placement grid.
+
+The RTL is frozen at commit f5813a0, whose RTL has been unchanged since c450338, and the outline is
+frozen with it: a die of 323.136 x 64.800 um (20,939 um2) around a core of 318.816 x 60.480 um, with
+the core's lower left corner at (2.16, 2.16) um. The derivation above is the record of how these
+figures were chosen. The floorplan settings now hold them as fixed figures (``DIE_AREA`` and
+``CORE_AREA``), the floorplan check fails on a placed die or core that differs from them, and the
+sign-off limits hold the die area to at most 20,940 um2. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Bands
 ~~~~~

@@ -3,9 +3,13 @@
 source flow/load.tcl
 
 # Outline
-# The die is a 5:1 strip. Its core, inside a fixed margin, is sized so that the synthesized cells and
-# the macros fill the starting share of it.
+# The die and core are fixed since the RTL freeze. The plan gives how they were sized.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 set dbu [$block getDefUnits]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,36 +21,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-
-# With a die of height h and width h / r, the core is (h / r - 2m)(h - 2m), which gives a quadratic in h.
-set ratio $::env(DIE_ASPECT_RATIO)
-set margin $::env(CORE_MARGIN)
-set a [expr {1.0 / $ratio}]
-set b [expr {-2.0 * $margin * (1.0 + 1.0 / $ratio)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
-    -core_area [list $core_left $core_bottom $core_right $core_top] \
-    -site $::env(PLACE_SITE)
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Parameter macro
@@ -118,8 +97,7 @@ check_macros
 # Lane l's data pins spread evenly over the l-th of eight equal parts of the edge, in the order of
 # the pin order file. The drain control pins are packed at the middle, and lanes 3 and 4 give up the
 # stretch that these take.
-set die_width [expr {$core_right + $margin}]
-set die_top [expr {$core_top + $margin}]
+set die_width [expr {$die_right - $die_left}]
 set north_pins {}
 set order_file [open $::env(NORTH_PIN_ORDER)]
 foreach line [split [read $order_file] "\n"] {

@@ -26,11 +26,11 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 synth_vars = LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SDC_FILE
 
 # Floorplan
-export CORE_UTILIZATION = 53
-# Height over width of the die
-export DIE_ASPECT_RATIO = 0.2
-# A margin of 2.16 um keeps the core edge on both the row grid and the M4 tracks of the macro pins.
-export CORE_MARGIN = 2.16
+# The outline frozen at the RTL freeze, as x and y of its lower left and upper right corners (um). The
+# core stands 2.16 um inside the die, which keeps its edge on both the row grid and the M4 tracks of
+# the macro pins, and holds the synthesized cells and macros at 53% utilization.
+export DIE_AREA = 0 0 323.136 64.8
+export CORE_AREA = 2.16 2.16 320.976 62.64
 export PLACE_SITE = asap7sc7p5t
 export MACRO_PLACE_HALO = 2.16 2.16
 export IO_PLACER_H = M4 M6
@@ -49,7 +49,7 @@ export ACC_RAM_REGEXP = \[([0-9]+)\].*u_bank([01])
 # Accumulator pins stand clear of the tracks of the layer above them, by this much at their inner edge (um).
 export MACRO_PIN_ACCESS_LAYER = M5
 export MACRO_PIN_CLEARANCE = 0.008
-floorplan_vars = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V \
+floorplan_vars = DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V \
 	NORTH_CONTROL_PITCH SOUTH_PIN_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANES ACC_RAM_MASTER PARAM_RAM_MASTER \
 	PARAM_RAM_CHANNEL ACC_RAM_REGEXP MACRO_PIN_ACCESS_LAYER MACRO_PIN_CLEARANCE
 

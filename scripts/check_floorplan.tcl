@@ -34,6 +34,14 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # Outline
+# The die and core must be the ones frozen at the RTL freeze, to the database unit.
+foreach {name box setting} [list die $die DIE_AREA core $core CORE_AREA] {
+    set placed [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set frozen_box [lmap value $::env($setting) {expr {round($value * $dbu)}}]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $frozen_box} {
+        fail "$name is ($placed) um, not the frozen ($::env($setting))"
+    }
+}
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - $target_aspect) > 0.05 * $target_aspect} {
     fail [format "outline is %.1f x %.1f um, %.2f:1 instead of %.0f:1" $die_width $die_height $aspect $target_aspect]
@@ -66,9 +74,6 @@ set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 puts [format "Utilization at the floorplan: %.2f%% of %d cells and macros" $utilization $counted]
 if {abs($utilization - $target_utilization) > 1.0} {
     fail [format "utilization at the floorplan is %.2f%%, not within a point of %.0f%%" $utilization $target_utilization]
-}
-if {$::env(CORE_UTILIZATION) != $target_utilization} {
-    fail "the flow's CORE_UTILIZATION is $::env(CORE_UTILIZATION), not $target_utilization"
 }
 
 # Macros

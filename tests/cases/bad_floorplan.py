@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a placed DEF with two floorplan faults, for the floorplan check's failing case."""
+"""Copy of a placed DEF with three floorplan faults, for the floorplan check's failing case."""
 import re
 import sys
 
@@ -27,6 +27,13 @@ spans = sorted([(first.start(1), first.end(1), second.group(1)), (second.start(1
                reverse=True)
 for start, end, replacement in spans:
     text = text[:start] + replacement + text[end:]
+
+# The die grows by one placement site to the east.
+die = re.compile(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;$", re.M)
+match = die.search(text)
+if match is None:
+    sys.exit(f"{source}: no rectangular DIEAREA")
+text = text[:match.start()] + f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 54} {match.group(2)} ) ;" + text[match.end():]
 
 with open(target, "w") as file:
     file.write(text)
