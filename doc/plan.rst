@@ -362,12 +362,20 @@ The design is full scan with nine chains, each within one clock domain, so no lo
 needed. Chains 0 to 7 run on ``core_clk`` and chain 8 on ``apb_clk``. The responder's flops are on
 ``core_clk`` and go on the core chains. The RTL has the scan ports with ``scan_out`` tied low.
 
-Flops are swapped to ``SDFH`` scan cells after the floorplan, and the chains are stitched by
-location after the first global placement. The core flops are split by x position into eight groups
-of equal count, one per chain, and each group is stitched in a serpentine, so a chain covers about
-one lane's length of the strip and its wires stay short. No chain ends on a synchronizer's first
-stage, because that flop may be metastable in functional mode and would make the scan output
-unreliable. In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1. A shift
+Flops are swapped to ``SDFH`` scan cells after the floorplan, and the chains are first stitched by
+location after the first global placement, so that placement and the early checks see complete
+chains. The core flops are split by x position into eight groups of equal count, one per chain, and
+each group is stitched in a serpentine.
+
+Once the clock tree is built, the core chains are cut again by clock leaf, because a link between
+flops on different leaves sees the skew between them and needs hold buffers. The leaves are sorted
+from west to east and dealt out to the eight chains in equal shares of flops (1,225 or 1,226 each).
+Within a chain the flops of one leaf follow each other in a serpentine, and the chain passes from
+leaf to leaf in falling order of clock arrival at the fast corner, so that every link between leaves
+launches no earlier than it captures. The chain's two westernmost leaves go first and last, nearest
+the scan ports on the west edge. The ``apb_clk`` chain keeps its first order, and clock gating is
+not changed. No chain ends on a synchronizer's first stage, because that flop may be metastable in
+functional mode and would make the scan output unreliable. In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at 1. A shift
 simulation through every chain is one of the project's own checks.
 
 Floorplan

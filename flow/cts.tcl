@@ -3,6 +3,7 @@
 set all_scenes 1
 source flow/load.tcl
 source flow/reports.tcl
+source flow/scan.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -96,10 +97,21 @@ set report $::env(FLOW_DIR)/reports/cts.rpt
 file delete $report
 report_scene_slack $report tree
 
+# Scan order by clock leaf
+# New links from the ports to the chains' first leaves can be long, so the nets are repaired again.
+set column_width [expr {round($::env(SCAN_COLUMN_WIDTH) * [$block getDefUnits])}]
+order_scan_chains core_clk $::env(SCAN_CHAINS_CORE) shift_fast $column_width [synchronizer_first_stages]
+check_scan_inputs
+repair_design
+estimate_parasitics -placement
+report_scene_slack $report ordered
+
 # Timing repair
 # Setup is repaired at the slow corner and hold at both, in both modes.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 
@@ -114,6 +126,7 @@ report_port_clocks $report cts north core_clk {drain_*}
 report_port_clocks $report cts writeback core_clk {wb_*}
 report_port_clocks $report cts apb apb_clk {apb_*}
 report_clock_skew >> $report
+report_hold_buffers $report cts
 report_design_area
 
 write_db $out.odb

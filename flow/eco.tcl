@@ -53,7 +53,9 @@ set nets_before [net_states $cells_before]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Only new and resized cells are legalized. The others are locked for the step, so that their wires
 # stay as routed.
@@ -113,5 +115,6 @@ write_spef $out.spef
 read_spef $out.spef
 report_scene_slack $report after
 report_loop_groups $report after
+report_hold_buffers $report eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area

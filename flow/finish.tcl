@@ -31,6 +31,7 @@ write_spef $out.spef
 read_spef $out.spef
 report_scene_slack $report final
 report_loop_groups $report final
+report_hold_buffers $report final
 report_port_clocks $report final north core_clk {drain_*}
 report_port_clocks $report final writeback core_clk {wb_*}
 report_port_clocks $report final apb apb_clk {apb_*}

@@ -84,7 +84,9 @@ report_scene_slack $report routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 global_route -end_incremental
 check_overflow $congestion
@@ -101,6 +103,7 @@ if {$antennas} {
 estimate_parasitics -global_routing
 report_scene_slack $report repaired
 report_loop_groups $report repaired
+report_hold_buffers $report global_route
 report_design_area
 
 write_db $out.odb

@@ -93,3 +93,45 @@ proc report_port_clocks {report stage name clock ports} {
     }
     close $file
 }
+
+# Hold buffers by the paths that they delay
+# Each hold buffer is counted by the pins that it reaches through further hold buffers: scan inputs and
+# scan output ports, macro inputs, or the other functional pins. One that reaches more than one kind is
+# counted as shared.
+proc hold_buffer_loads {inst} {
+    set loads {}
+    set net [[$inst findITerm Y] getNet]
+    foreach port [$net getBTerms] {
+        lappend loads [expr {[string match scan_out* [$port getName]] ? "scan" : "functional"}]
+    }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set load [$term getInst]
+        if {[string match hold* [$load getName]]} {
+            lappend loads {*}[hold_buffer_loads $load]
+        } elseif {[[$term getMTerm] getName] eq "SI"} {
+            lappend loads scan
+        } elseif {[[$load getMaster] isBlock]} {
+            lappend loads macro
+        } else {
+            lappend loads functional
+        }
+    }
+    return [lsort -unique $loads]
+}
+
+proc report_hold_buffers {report stage} {
+    set counts [dict create scan 0 macro 0 functional 0 shared 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set loads [hold_buffer_loads $inst]
+        set kind [expr {[llength $loads] == 1 ? [lindex $loads 0] : "shared"}]
+        dict incr counts $kind
+    }
+    set line [format "%s hold buffers: %d to scan inputs, %d to macro inputs, %d to other functional pins, %d shared" \
+        $stage [dict get $counts scan] [dict get $counts macro] [dict get $counts functional] [dict get $counts shared]]
+    set file [open $report a]
+    puts $file $line
+    close $file
+    puts $line
+}

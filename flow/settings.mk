@@ -77,6 +77,7 @@ global_place_vars = PLACE_DENSITY PLACE_SEED PARAM_WORD_REGISTERS PARAM_RAM_MAST
 export SCAN_CHAINS_CORE = 8
 export SCAN_COLUMN_WIDTH = 5.4
 scan_stitch_vars = SCAN_CHAINS_CORE SCAN_COLUMN_WIDTH
+scan_stitch_files = flow/scan.tcl
 
 # Repair
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
@@ -94,10 +95,16 @@ export CTS_MAX_SKEW = 30
 export MIN_CLOCK_ROUTING_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# The hold margin covers what hold loses from the placement and global route estimates to the extracted
+# wires, so that few paths are left for the repair on the routed layout.
 export SETUP_MARGIN = 10
-export HOLD_MARGIN = 10
-cts_vars = FAST_LIB_FILES SHIFT_SDC_FILE CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER MACRO_CLOCK_BUFFER \
-	SETUP_MARGIN HOLD_MARGIN LANES LOOP_LANE_REGISTERS
+export HOLD_MARGIN = 5
+# The kit's hold delay cells give a hold path its delay in one cell where buffers took three or four.
+# They are free only while hold is repaired, and the other fractional drives stay barred.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+cts_files = flow/scan.tcl
+cts_vars = SCAN_CHAINS_CORE SCAN_COLUMN_WIDTH FAST_LIB_FILES SHIFT_SDC_FILE CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER MACRO_CLOCK_BUFFER \
+	SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS LANES LOOP_LANE_REGISTERS
 
 # Global route
 # Share of each layer's tracks kept back from global routing, as layer range and share. M2 and M3
@@ -108,7 +115,7 @@ export ROUTING_LAYER_ADJUSTMENT = M2 0.2 M3 0.15 M4-M7 0.05
 # Layers whose share is kept back for the pins of cells, and given back in the die margin
 export PIN_ACCESS_LAYERS = M2 M3
 export ROUTING_ITERATIONS = 100
-global_route_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTING_ITERATIONS SETUP_MARGIN HOLD_MARGIN \
+global_route_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTING_ITERATIONS SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS \
 	LANES LOOP_LANE_REGISTERS ACC_RAM_MASTER MACRO_PIN_ACCESS_LAYER PIN_ACCESS_LAYERS
 
 # Detailed route
@@ -116,8 +123,10 @@ detail_route_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER RCX_RU
 
 # Timing ECO on the routed layout
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
-eco_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN LANES \
+# The final hold of the flow read up to 0.9 ps above the sign-off's at both corners (runs/ has the
+# figures), so the last repair keeps 2 ps.
+export ECO_HOLD_MARGIN = 2
+eco_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_DELAY_CELLS LANES \
 	LOOP_LANE_REGISTERS
 
 # Finish
