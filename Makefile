@@ -207,10 +207,12 @@ ci:
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
 
-# The whole sign-off on the final layout, then the checks that the command does not make
+# The whole sign-off on the final layout, with its figures recorded, then the checks that the command
+# does not make
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
 	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef RESET_NETLIST=$(FLOW_DIR)/6_final.v
+	$(MAKE) check-floorplan CHECK_STAGE=finish
 
 tool-versions:
 	$(tool_versions)

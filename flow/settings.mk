@@ -123,8 +123,8 @@ detail_route_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER RCX_RU
 
 # Timing ECO on the routed layout
 export ECO_SETUP_MARGIN = 5
-# The final hold of the flow read up to 0.9 ps above the sign-off's at both corners (runs/ has the
-# figures), so the last repair keeps 2 ps.
+# The flow's final hold read up to 1.6 ps above the sign-off's at FF and up to 0.9 ps at SS over the
+# last two layouts (runs/ has the figures), so the last repair keeps 2 ps.
 export ECO_HOLD_MARGIN = 2
 eco_vars = FAST_LIB_FILES SHIFT_SDC_FILE MIN_CLOCK_ROUTING_LAYER RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_DELAY_CELLS LANES \
 	LOOP_LANE_REGISTERS
