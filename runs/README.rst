@@ -92,3 +92,21 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,944 (8,141 cells, 3,803 macros)
+   * - Hold cells, run 1: scan order by clock leaf, margins 5 and 2 ps
+     - (working tree before 88672e5)
+     - GDS
+     - +38.2 (flow)
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0 (router markers)
+     - 11,873 (flow design area)
+   * - Hold cells, run 2: run 1 with the hold delay cells
+     - 88672e5
+     - sign-off, record fails (figures moved)
+     - +57.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 11,581 (7,778 cells, 3,803 macros)
