@@ -9,6 +9,8 @@ BUILD = build
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 
+.DEFAULT_GOAL := all
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
