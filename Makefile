@@ -155,6 +155,8 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_north_pins.txt: $(NORTH_PIN_ORDER)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+include scripts/views.mk
+
 # Floorplan and scan check, on the last placed DEF
 CHECK_STAGE ?= detail_place
 check_floorplan = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
