@@ -86,9 +86,11 @@ sign-off run of the commit that the README names.
      - At least 8,400 flops follow from the planned structures, so cells come to about 7,700 um2
        rather than 6,200, and the planned 307 x 61 um core would start near 61% full.
      - minor
-     - The outline is estimated at about 330 x 66 um and is set from the first synthesis.
-     - first synthesis, floorplan check (utilization)
-     - passes, 53.00%
+     - The outline is estimated at about 330 x 66 um and is set from the first synthesis. It is
+       frozen with the RTL at 323.136 x 64.800 um.
+     - first synthesis, floorplan check (utilization and the frozen die and core), the sign-off's
+       die area goal
+     - passes, 53.00%, die 20,939 um2
    * - M3
      - The outline's length is the array's column span, but a 45 um block without drain pins sat at
        the west end, so lanes were up to 42 um away from their columns.

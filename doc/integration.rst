@@ -4,12 +4,136 @@ DRQ slice integration notes
 The DRQ slice is delivered as one flat hard macro, ``drq``, for the GEMM core's floorplan. Four of
 them sit under each 32 x 32 array, one per eight columns, between the array on the north and the
 writeback staging buffer on the south. These notes list what the integrator needs beyond the
-ports and protocols of the DRQ slice interface.
+ports and protocols of the DRQ slice interface. Figures come from the sign-off run of release 1.0
+(runs/ record *Release 1.0*) unless a line names another run.
+
+Outline
+-------
+
+The outline was frozen at the RTL freeze (DRQ slice plan, section Outline) and is held by the
+floorplan settings, the floorplan check and the sign-off limits.
+
+=========  =====================  ==========================  ==========
+Box        Lower left (um)        Size (um)                   Area (um2)
+=========  =====================  ==========================  ==========
+Die        (0, 0)                 323.136 x 64.800            20,939
+Core       (2.16, 2.16)           318.816 x 60.480            19,282
+=========  =====================  ==========================  ==========
+
+The nine SRAM macros stand on the south edge of the core. The parameter macro is in the south-west
+corner, and each lane pair's two accumulator macros stand back to back near the middle of the
+pair's quarter of the strip. Signals use M1 to M7 inside the block, and M8 and M9 carry only its
+power mesh.
+
+Pins
+----
+
+The north edge faces the array and the south edge faces the writeback staging buffer. All pins
+stand on the die edge.
+
+=====  ======  ====  ============================================================================
+Edge   Layer   Pins  Placement
+=====  ======  ====  ============================================================================
+North  M5      273   Lane l's 32 ``drain_data`` pins spread evenly over the l-th of eight equal
+                     parts of the edge, in the array's column order. The 17 control pins
+                     (``drain_valid``, ``drain_first``, ``drain_last``, ``drain_row``,
+                     ``drain_ready``, ``drain_group``) sit at the middle at a 0.48 um pitch, and
+                     lanes 3 and 4 give up that stretch. ``drq_north_pins.txt`` gives the order
+                     from west to east.
+South  M5      66    ``wb_data[0]`` to ``wb_data[63]``, ``wb_valid`` and ``wb_ready``, from west to
+                     east at a 0.24 um pitch, centred on the edge
+West   M4, M6  105   APB, clocks, resets and scan, placed by the pin placer between y = 0.8 um and
+                     y = 63.9 um. The clocks enter near the middle (``core_clk`` at y = 30.6 um,
+                     ``apb_clk`` at y = 31.2 um), the APB pins lie between y = 26.9 um and
+                     y = 38.3 um, and the scan ports near the north-west corner and at
+                     y = 49.5 um to 49.9 um. The abstract gives each pin's place.
+=====  ======  ====  ============================================================================
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: vertical, 1.6 um wide, one pair every
+10.8 um along the strip and running the height of the core (29 ``VDD`` and 30 ``VSS`` straps). The
+chip must feed every strap from above, from its own grid or from the pads over the strip, because
+nothing inside the block joins the straps but its own mesh below them.
+
+The block's own static drop is 2.23% on ``VDD`` (15.6 mV) and 2.05% on ``VSS`` (14.3 mV), at the
+workload's power of 90.5 mW at the typical corner, with each accumulator macro taken as 2.0 mW and
+the parameter macro as 0.4 mW. That analysis holds every M9 strap at the supply over its whole
+length, so it is the drop inside the block alone, and the drop of the chip's grid down to the straps
+adds to it. The specification gives the block 3% on each rail. The worst point is at lane pair 3's
+bank 0 macro (x = 277 um).
+
+Clocks
+------
+
+``core_clk`` (937.5 ps) and ``apb_clk`` (10 ns) are asynchronous to each other and both enter on the
+west edge. The ``core_clk`` period must be at most a quarter of the ``apb_clk`` period. A new APB
+request can follow the end of an APB reset by one ``apb_clk`` cycle, and by then the responder's
+reset, which is synchronized again into ``core_clk`` and ends two or three ``core_clk`` cycles
+later, must have ended.
+
+Each clock has its own tree inside the block, and the port budgets count from the mean arrival at
+the port registers:
+
+===========  ======================  ==========  ==========  ==========
+Clock        Port registers          SS (ps)     TT (ps)     FF (ps)
+===========  ======================  ==========  ==========  ==========
+``core_clk`` drain, writeback, scan  255.1       190.6       154.5
+``apb_clk``  APB                     82.0        60.7        49.0
+===========  ======================  ==========  ==========  ==========
+
+The port registers of ``core_clk`` lie within 11.2 ps of their mean at SS. The timing models carry
+that latency in their port arcs, so the chip must time the block with propagated clocks and add no
+latency of its own for it. With ideal clocks the timer takes the block's tree back out of the arcs.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and active low. At power-up both must be held low together
+for at least four ``apb_clk`` cycles, with both clocks running. After that each can be asserted
+alone, ``core_rst_n`` for at least two ``core_clk`` cycles and ``apb_rst_n`` for at least two
+``apb_clk`` cycles. A core reset drops every partial block, so the writeback consumer must be reset
+with ``core_rst_n``. The APB master should be reset with ``apb_rst_n``. The DRQ slice interface,
+section Resets and clocks, gives what each reset does alone.
+
+Producer duties
+---------------
+
+The array must send a close marker (a beat with ``drain_valid`` low and ``drain_last`` high) after
+the last rows of a run of tiles, before the drain goes idle, or those rows wait for later ones. The
+parameter words of a column group must be written over APB before the first last-split row of that
+group, and every tile must restart with a first split after a core reset. The registers and the
+parameter words are in the DRQ slice interface, sections Register map and Parameter words.
+
+Test
+----
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation. In test, ``scan_mode`` high takes both
+reset pins straight to the flops past their synchronizers. In shift mode both clocks run at 10 ns.
+
+==========  ============  =====  ==========================  ==========
+Chain       Clock         Flops  Ports                       Inverts
+==========  ============  =====  ==========================  ==========
+0           ``core_clk``  1,225  ``scan_in[0]``, ``scan_out[0]``  yes
+1           ``core_clk``  1,226  ``scan_in[1]``, ``scan_out[1]``  no
+2           ``core_clk``  1,225  ``scan_in[2]``, ``scan_out[2]``  yes
+3           ``core_clk``  1,226  ``scan_in[3]``, ``scan_out[3]``  no
+4           ``core_clk``  1,226  ``scan_in[4]``, ``scan_out[4]``  no
+5           ``core_clk``  1,225  ``scan_in[5]``, ``scan_out[5]``  yes
+6           ``core_clk``  1,226  ``scan_in[6]``, ``scan_out[6]``  no
+7           ``core_clk``  1,226  ``scan_in[7]``, ``scan_out[7]``  no
+8           ``apb_clk``   308    ``scan_in[8]``, ``scan_out[8]``  no
+==========  ============  =====  ==========================  ==========
+
+The core chains are ordered by clock leaf once the clock tree is built, so the order and the
+polarity change with every layout. The test program must take both from the scan shift check of the
+delivered layout (``make own-checks``, which writes ``scan_chains.svh`` under ``build/checks``).
 
 Views
 -----
 
-``make views`` builds every hand-off view from the routed database into ``build/views``.
+``make views`` builds every hand-off view from the final routed database into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +147,8 @@ Views
    * - ``drq.lef``
      - Abstract with the signal pins, obstructions on M1 to M8 and the M9 supply straps as pins
    * - ``drq_slow.lib``, ``drq_fast.lib``
-     - Timing models at SS (0.63 V, 100 C) and at FF, each written in a session of its own
+     - Timing models at SS (0.63 V, 100 C) and at FF, each written in a session of its own from
+       constraints without the input driving cell
    * - ``drq.v``
      - Netlist without fill cells
    * - ``drq_slow.spef``, ``drq_fast.spef``
@@ -33,51 +158,48 @@ Views
    * - ``drq_north_pins.txt``
      - Order of the north pins from west to east
 
-The SRAM figures of the timing models rest on the kit's abstract macro views, which have a single
-typical corner, so they are estimates until the real memories are characterized.
+The views were read back as the chip will read them (``make check-views``). Each corner's model is
+timed in a one-instance wrapper linked from the abstract, with propagated clocks and the block's
+port budgets applied from outside, and compared with the routed block's own timing of the same
+ports. The wrapper's clocks must be propagated, because with ideal clocks the timer takes the
+block's tree out of the model's arcs. The worst slack of each port group, in ps:
 
-Placement and pins
-------------------
+=============  =====  ========  ========  ========  ========
+Ports          Check  SS block  SS view   FF block  FF view
+=============  =====  ========  ========  ========  ========
+Drain inputs   setup  328.05    330.36    448.88    451.08
+Drain inputs   hold   40.05     36.97     13.59     11.80
+drain_ready    setup  349.36    347.95    417.68    415.61
+drain_ready    hold   109.22    111.36    54.29     56.35
+wb_data        setup  251.59    249.71    369.44    367.26
+wb_data        hold   136.44    138.76    67.06     69.13
+wb_valid       setup  252.01    250.50    368.17    365.97
+wb_valid       hold   197.19    199.45    97.20     98.98
+wb_ready       setup  95.83     97.17     250.42    252.32
+wb_ready       hold   119.57    118.47    57.60     55.85
+APB inputs     setup  4317.22   4309.18   4625.28   4620.34
+APB inputs     hold   43.85     44.87     17.02     17.46
+APB outputs    setup  4680.73   4681.01   4818.14   4818.02
+APB outputs    hold   131.56    132.77    67.22     68.04
+=============  =====  ========  ========  ========  ========
 
-The block is a 5:1 strip of 323.136 x 64.800 um (20,939 um2), the outline frozen at the RTL freeze (see the DRQ slice plan, section Outline). Its
-north edge faces the array, and lane l's 32 data pins sit in the l-th of eight equal parts of that
-edge in the array's column order, so the array's column wires run straight down. The drain control
-pins and ``drain_ready`` sit at the middle of the north edge, the writeback pins at the middle of
-the south edge, and APB, clocks, resets and scan on the west edge. Pins are on M5 (north and south)
-and on M4 and M6 (west).
+No port reads more than 2.5 ps better in the model than in the block. A few input arcs read worse,
+on the safe side: up to 14.2 ps at SS (8.9 ps at FF) on the hold of ``drain_data`` in lanes 0 and 1,
+and up to 8.4 ps at SS and 10.2 ps at FF on the setup of some APB inputs. The model writer leaves the
+OCV derate out of its clock-to-output arcs, so ``make views`` scales those arcs by the constraints'
+derates after writing the model. The SPEF of both corners is one extraction, because the kit gives
+one set of extraction rules.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry its power mesh, and its supply pins
-(``VDD``, ``VSS``) are the M9 straps, which the chip's grid must reach from above over the whole
-strip. Each accumulator macro draws about 2.0 mW and the parameter macro 0.4 mW.
+The abstract and the GDS agree with the routed layout: a die of 323.136 x 64.800 um in all three,
+273 north pins on M5 in the pin order, 66 south pins on M5, 105 west pins on M4 and M6, M1 to M8
+obstructed over the whole block, 29 ``VDD`` and 30 ``VSS`` straps as M9 pins with no obstruction on
+M9, and a label on its layer for every pin in the GDS.
 
-Clocks and resets
------------------
+What rests on estimates
+-----------------------
 
-``core_clk`` (937.5 ps) and ``apb_clk`` (10 ns) are asynchronous to each other and both enter on the
-west edge. The ``core_clk`` period must be at most a quarter of the ``apb_clk`` period. The 273 drain
-input registers along the north edge see the clock within 6.6 ps of their mean arrival at both
-corners (260 ps at SS and 156 ps at FF in the routed block), and the timing models carry that
-latency in their port arcs.
-
-Both resets are asynchronous at the pins and active low. At power-up both must be held low together
-for at least four ``apb_clk`` cycles, with both clocks running. After that each can be asserted
-alone, ``core_rst_n`` for at least two ``core_clk`` cycles and ``apb_rst_n`` for at least two
-``apb_clk`` cycles. A core reset drops every partial block, so the writeback consumer must be reset
-with ``core_rst_n``. The APB master should be reset with ``apb_rst_n``.
-
-Producer duties
----------------
-
-The array must send a close marker (a beat with ``drain_valid`` low and ``drain_last`` high) after
-the last rows of a run of tiles, before the drain goes idle, or those rows wait for later ones. The
-parameter words of a column group must be written over APB before the first last-split row of that
-group, and every tile must restart with a first split after a core reset.
-
-Test
-----
-
-``scan_mode`` and ``scan_en`` are 0 in functional operation. In test, ``scan_mode`` high takes both
-reset pins straight to the flops past their synchronizers. The block has nine scan chains: chains 0
-to 7 shift on ``core_clk`` and chain 8 on ``apb_clk``. In shift mode both clocks run at 10 ns. The
-scan flops of ASAP7 have an inverting output, so a chain may invert its data, and the test program
-must use the chain order and polarity that the scan shift check traces from the routed layout.
+- The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
+  carry a derate of 10%, their power is the specification's 2.0 mW and 0.4 mW, and the IR figures
+  rest on that power. The GDS holds them as empty cells.
+- The kit's DRC deck runs on 47 of the die's 231 windows in a sign-off run, and the kit has no LVS
+  deck, so the sign-off traces the metal to the cells' pins and extracts no devices.

@@ -540,9 +540,17 @@ Flow
 
 The flow is a sequence of the team's own stage scripts, each saving its database and DEF:
 floorplan, tap cells, power grid, scan flop swap, global placement, scan stitching, port buffers and
-repair, detailed placement, clock tree with repair at both corners, global route with repair,
-detailed route, an ECO stage that repairs on extracted parasitics and reroutes only the changed
-nets, and filler. The GDS merge, the layout picture and the hand-off views follow. The slice is
+repair, detailed placement, clock tree with the scan order by clock leaf and repair at both
+corners, global route with repair, detailed route, an ECO stage that repairs on extracted
+parasitics and reroutes only the changed nets, and filler. The GDS merge, the layout picture and the
+hand-off views follow.
+
+Hold is repaired with the kit's hold delay cells (``HB1xp67`` to ``HB4xp67``), which are barred
+everywhere else with the other fractional drives. One of them gives a path the delay of three or
+four buffers. The hold margin is 5 ps at the clock tree and at global route, because hold lost up to
+7 ps from the tree's estimate to global route and 4 ps from global route to the extracted wires. On
+the routed layout it is 2 ps, above the largest gap seen between the flow's final hold and the
+sign-off's (1.6 ps at FF). The slice is
 one flat level, so the sign-off times it whole and no timing script across a hierarchy is needed.
 
 Module list

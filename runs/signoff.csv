@@ -3,16 +3,16 @@ drq,bench_latency_cycles,9
 drq,bench_rows_per_cycle,1
 drq,bench_traffic_end_ns,5574.5
 drq,bench_traffic_start_ns,2589.8
-drq,cell_area_um2,8141.09
+drq,cell_area_um2,7777.83
 drq,core_area_um2,19282
 drq,die_area_um2,20939.2
 drq,excepted_endpoints,1220
 drq,exceptions,10
-drq,hold_slack_ns,0.009036
+drq,hold_slack_ns,0.008532
 drq,max_delays_ns,0.9375
 drq,period_ns,0.9375
-drq,power_mw,91.2213
-drq,setup_slack_ns,0.035196
+drq,power_mw,90.4665
+drq,setup_slack_ns,0.057882
 drq,synth_cells,42006
 drq,timed_endpoints,42512
-drq,wire_length_um,313056
+drq,wire_length_um,318161
