@@ -76,12 +76,12 @@ later, must have ended.
 Each clock has its own tree inside the block, and the port budgets count from the mean arrival at
 the port registers:
 
-===========  ======================  ==========  ==========  ==========
-Clock        Port registers          SS (ps)     TT (ps)     FF (ps)
-===========  ======================  ==========  ==========  ==========
-``core_clk`` drain, writeback, scan  255.1       190.6       154.5
-``apb_clk``  APB                     82.0        60.7        49.0
-===========  ======================  ==========  ==========  ==========
+============  ======================  ==========  ==========  ==========
+Clock         Port registers          SS (ps)     TT (ps)     FF (ps)
+============  ======================  ==========  ==========  ==========
+``core_clk``  drain, writeback, scan  255.1       190.6       154.5
+``apb_clk``   APB                     82.0        60.7        49.0
+============  ======================  ==========  ==========  ==========
 
 The port registers of ``core_clk`` lie within 11.2 ps of their mean at SS. The timing models carry
 that latency in their port arcs, so the chip must time the block with propagated clocks and add no
@@ -112,19 +112,19 @@ Test
 ``scan_mode`` and ``scan_en`` are 0 in functional operation. In test, ``scan_mode`` high takes both
 reset pins straight to the flops past their synchronizers. In shift mode both clocks run at 10 ns.
 
-==========  ============  =====  ==========================  ==========
-Chain       Clock         Flops  Ports                       Inverts
-==========  ============  =====  ==========================  ==========
-0           ``core_clk``  1,225  ``scan_in[0]``, ``scan_out[0]``  yes
-1           ``core_clk``  1,226  ``scan_in[1]``, ``scan_out[1]``  no
-2           ``core_clk``  1,225  ``scan_in[2]``, ``scan_out[2]``  yes
-3           ``core_clk``  1,226  ``scan_in[3]``, ``scan_out[3]``  no
-4           ``core_clk``  1,226  ``scan_in[4]``, ``scan_out[4]``  no
-5           ``core_clk``  1,225  ``scan_in[5]``, ``scan_out[5]``  yes
-6           ``core_clk``  1,226  ``scan_in[6]``, ``scan_out[6]``  no
-7           ``core_clk``  1,226  ``scan_in[7]``, ``scan_out[7]``  no
-8           ``apb_clk``   308    ``scan_in[8]``, ``scan_out[8]``  no
-==========  ============  =====  ==========================  ==========
+==========  ============  =====  ================================  ==========
+Chain       Clock         Flops  Ports                             Inverts
+==========  ============  =====  ================================  ==========
+0           ``core_clk``  1,225  ``scan_in[0]``, ``scan_out[0]``   yes
+1           ``core_clk``  1,226  ``scan_in[1]``, ``scan_out[1]``   no
+2           ``core_clk``  1,225  ``scan_in[2]``, ``scan_out[2]``   yes
+3           ``core_clk``  1,226  ``scan_in[3]``, ``scan_out[3]``   no
+4           ``core_clk``  1,226  ``scan_in[4]``, ``scan_out[4]``   no
+5           ``core_clk``  1,225  ``scan_in[5]``, ``scan_out[5]``   yes
+6           ``core_clk``  1,226  ``scan_in[6]``, ``scan_out[6]``   no
+7           ``core_clk``  1,226  ``scan_in[7]``, ``scan_out[7]``   no
+8           ``apb_clk``   308    ``scan_in[8]``, ``scan_out[8]``   no
+==========  ============  =====  ================================  ==========
 
 The core chains are ordered by clock leaf once the clock tree is built, so the order and the
 polarity change with every layout. The test program must take both from the scan shift check of the

@@ -110,3 +110,12 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,581 (7,778 cells, 3,803 macros)
+   * - Release 1.0, clean checkout
+     - c1d497b
+     - sign-off, SIGNOFF PASS, ``--release`` passes
+     - +57.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 11,581 (7,778 cells, 3,803 macros)
