@@ -109,9 +109,7 @@ report_scene_slack $report ordered
 # Timing repair
 # Setup is repaired at the slow corner and hold at both, in both modes.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_DELAY_CELLS)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -53,9 +53,7 @@ set nets_before [net_states $cells_before]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_dont_use $::env(HOLD_DELAY_CELLS)
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells are legalized. The others are locked for the step, so that their wires
 # stay as routed.

@@ -84,9 +84,7 @@ report_scene_slack $report routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_DELAY_CELLS)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_overflow $congestion

@@ -75,6 +75,14 @@ proc macro_pin_edge {master} {
     return [list $layer $edge]
 }
 
+# Hold repair
+# The kit's hold delay cells are free for this step alone, and the other fractional drives stay barred.
+proc repair_hold {margin} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
 # The equivalence check compares the layout with the RTL, whose scan outputs are tied low, so it gets a
 # copy of the netlist without them. The ports go from the design, so this comes last in a stage.
 proc write_equivalence_netlist {file} {

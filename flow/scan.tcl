@@ -105,11 +105,11 @@ proc port_buffer_net {port} {
         if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} {
-                return [list $net [$output getNet] $inst]
+                return [$output getNet]
             }
         }
     }
-    return [list $net $net NULL]
+    return $net
 }
 
 # Removes buffers and inverters left with no load once the old links are gone, back to a kept net.
@@ -136,7 +136,7 @@ proc order_scan_chains {clock chains scene column_width first_stages} {
     set heads {}
     set tails {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        lappend heads [lindex [port_buffer_net [$block findBTerm "scan_in\[$chain\]"]] 1]
+        lappend heads [port_buffer_net [$block findBTerm "scan_in\[$chain\]"]]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set tail NULL
         foreach term [[$scan_out getNet] getITerms] {
