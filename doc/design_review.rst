@@ -169,3 +169,82 @@ sign-off run of the commit that the README names.
      - ``test=resets`` (APB resets of two ``apb_clk`` cycles at 48 phases of a pending parameter
        write)
      - passes
+
+Release 1.1: ReLU
+-----------------
+
+The ``relu`` bit of release 1.1 was reviewed as a change to the plan and the interface, with the
+cases below worked through the requantizer step by step. No reviewer without a part in the change
+was available, so this review was made by the team that wrote the change, and the independent review
+of the change stands open. The status column gives the bench runs of the patched design and the
+sign-off of the ECO layout that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - Release 1.0 called bits 31 to 29 of a field word stored and ignored, so software may leave
+       any value there (the testbench itself writes random bits). With bit 29 set, release 1.1 turns
+       ReLU on: acc = -50, bias = -6, scale 1, shift 4, zero point 10 gives 10 where release 1.0 gave
+       6.
+     - serious
+     - No hardware fix, because the register map must not change. The interface marks bit 29 as new
+       in release 1.1, and the integration notes tell software to write it as 0 for release 1.0's
+       results.
+     - ``test=relu`` (bit 29 cleared between tiles gives release 1.0's bytes), the random runs with
+       random bits 31 to 29
+     - passes
+   * - E2
+     - A ReLU taken on the sum with the zero point misses a case. With q = -3 and zero point 127,
+       q + zero point is 124, which is not negative, so the byte would be 124 where the formula
+       gives 127.
+     - serious
+     - The sign is taken from the rounded value q at S8, ahead of the zero point.
+     - ``test=relu`` (worked examples with zero point 127 and -128)
+     - passes
+   * - E3
+     - The shifted value is clamped to 11 bits before rounding. A clamp that wrapped or went towards
+       zero would turn q = -2^32 (acc = -2^31, bias = -2^31) into a value that is not negative, and
+       ReLU would let -128 through.
+     - moderate
+     - The clamp keeps the sign (-512 for every value below the range), and the plan says so.
+     - ``test=relu`` (last worked example, 0 with ``relu`` set), the RTL check of the ECO netlist
+     - passes
+   * - E4
+     - Groups A (``relu`` set) and B (clear) on consecutive rows. A flag read from the active set at
+       S8 would give A's last row B's flag, because B's fields reach the active set at B's S3 switch,
+       one cycle after A's row has left S3.
+     - serious
+     - The flag travels with the row from S4 to S8, beside the zero point.
+     - ``test=relu`` (groups 7 and 8, equal but for ``relu``, in pairs of rows at full rate and
+       changing on every row)
+     - passes
+   * - E5
+     - The ECO adds 48 scan flops. A test program built for release 1.0's chain lengths shifts the
+       wrong bits into every chain that gained a flop.
+     - moderate
+     - The integration notes give release 1.1's chain lengths, traced from the ECO layout.
+     - own scan shift check on the ECO layout
+     - passes
+   * - E6
+     - The new flag registers at S5 to S8 follow one another with no logic between them, on one
+       clock leaf, so a few picoseconds of skew fail hold at FF.
+     - minor
+     - The ECO stage repairs hold on the new paths with the kit's hold delay cells.
+     - sign-off slack of the ECO layout at FF
+     - passes
+   * - E7
+     - Loading the active flag on every cycle instead of at the group switch gives the same flag,
+       because the next set is loaded exactly one cycle before each switch. This is the same as
+       release 1.0's surviving zero-point mutant, and it is not a fault at the ports.
+     - none
+     - None needed. A mutant of this kind survives and is listed.
+     - sign-off mutants of the ECO configuration
+     - see the README

@@ -5,7 +5,9 @@ The DRQ slice drains ``LANES`` columns of the GEMM core's 32 x 32 output-station
 the INT32 partial sums of each output row across K-splits, requantizes the row to INT8 on its last
 split and writes the results back column by column, in blocks of eight rows. This page describes
 what can be seen at the ports and through the APB registers. The testbench is written from it, and
-the internal structure is described in the DRQ slice plan.
+the internal structure is described in the DRQ slice plan. The page describes release 1.1, and the
+one thing that it adds to release 1.0, the ``relu`` bit of the requantizer, is marked where it
+appears.
 
 Parameters
 ----------
@@ -155,7 +157,8 @@ A last-split row is requantized lane by lane with the parameters of its column g
     p = t * scale                             49-bit signed, exact (scale is unsigned)
     q = p                                     when shift = 0
     q = floor(p / 2^shift) + round            when shift > 0
-    y = min(max(q + zero_point, -128), 127)
+    y = min(max(q + zero_point, -128), 127)         when relu = 0
+    y = min(max(q + zero_point, zero_point), 127)   when relu = 1
 
 where ``round`` is 1 if the remainder ``p - floor(p / 2^shift) * 2^shift`` is greater than
 ``2^(shift - 1)``, or equal to it while ``floor(p / 2^shift)`` is odd, and 0 otherwise. This is
@@ -177,6 +180,39 @@ acc                       bias    scale  shift  zp    t            p / 2^shift  
 The second to fourth lines are ties. 2.5 rounds down to the even 2, 1.5 rounds up to 2, and -3.5
 rounds to -4. The last two lines saturate, and they show that the bias is added without wrapping.
 
+ReLU
+~~~~
+
+New in release 1.1. Each channel (lane and column group) has a ``relu`` bit in its field word. When
+it is set, a negative ``q`` gives the zero point, which is the INT8 code of the real value zero, so
+the requantizer also applies the rectifier of a fused ReLU. The formula with ``relu`` = 1 is the same
+as ``y = min(max(max(q, 0) + zero_point, -128), 127)``, and since ``zero_point`` is at least -128 the
+lower bound never acts. The bit acts on ``q``, after rounding, so a product that rounds to zero is
+not negative. With ``relu`` clear, ``y`` is exactly as in release 1.0.
+
+The examples below have ``relu`` = 1. The column ``y (relu = 0)`` gives release 1.0's result for the
+same fields.
+
+======================  ======  =====  =====  ====  ======  ==========  ===============  ============
+acc                     bias    scale  shift  zp    t       q           y (relu = 0)     y (relu = 1)
+======================  ======  =====  =====  ====  ======  ==========  ===============  ============
+-50                     -6      1      4      10    -56     -4          6                10
+0                       0       1      0      10    0       0           10               10
+1000                    -300    5      6      -3    700     55          52               52
+-8                      0       1      4      5     -8      0           5                5
+-5                      0       1      0      -128  -5      -5          -128             -128
+0                       0       1      0      -128  0       0           -128             -128
+100                     0       1      0      -128  100     100         -28              -28
+-3                      0       1      0      127   -3      -3          124              127
+0                       0       1      0      127   0       0           127              127
+5                       0       1      0      127   5       5           127              127
+-2147483648             -2^31   1      0      0     -2^32   -2^32       -128             0
+======================  ======  =====  =====  ====  ======  ==========  ===============  ============
+
+In the fourth line ``p / 2^shift`` is -0.5, a tie that rounds to the even 0, so ``q`` is not negative
+and ``relu`` changes nothing. With ``zero_point`` = -128 the bit never changes the result, and with
+``zero_point`` = 127 every negative ``q`` gives 127. The last line is the most negative ``q``.
+
 Parameter words
 ~~~~~~~~~~~~~~~
 
@@ -190,7 +226,9 @@ Word       Field bits   Type        Meaning
 2g + 1     15 to 0      unsigned    ``scale`` of group g
 2g + 1     20 to 16     unsigned    ``shift`` of group g, 0 to 31
 2g + 1     28 to 21     signed      ``zero_point`` of group g
-2g + 1     31 to 29                 stored and ignored
+2g + 1     29           flag        ``relu`` of group g, new in release 1.1 (stored and ignored
+                                    in release 1.0)
+2g + 1     31 to 30                 stored and ignored
 =========  ===========  ==========  ============================================================
 
 At ``LANES`` = 4, bits 255 to 128 of both words are stored and ignored. The memory is undefined at

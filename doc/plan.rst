@@ -110,16 +110,22 @@ S4      products of the 33-bit sum with the low and the high byte of the unsigne
 S5      the two products added into the 49-bit signed product
 S6      arithmetic shift right by 0 to 31, keeping a guard and a sticky bit
 S7      round to nearest even
-S8      zero point added and saturated to INT8
+S8      zero point added and saturated to INT8, or the zero point alone for a negative
+        value with ``relu`` set (new in release 1.1)
 ======  ==========================================================================
 
-Shift and zero point travel with the row from S4 on.
+Shift, zero point and, from release 1.1, the ``relu`` flag travel with the row from S4 on. The
+``relu`` flag needs no arithmetic of its own: at S8 the rounded value's sign bit and the flag select
+the zero point in place of the saturated sum. The rounded value is clamped to 11 bits before the
+rounding stage, and the clamp keeps its sign, so the selection is exact for every ``q``. The flag
+adds six flops to each lane (the next and active sets and S5 to S8) and no stage, so the latency
+stays at nine cycles.
 
 Parameter store and fetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One single-port macro of 64 words x 256 bits holds the bias, scale, shift and zero point of the 32
-column groups, two words per group. The lanes hold two sets of parameters, a next set loaded from
+One single-port macro of 64 words x 256 bits holds the bias, scale, shift, zero point and (from
+release 1.1) ``relu`` flag of the 32 column groups, two words per group. The lanes hold two sets of parameters, a next set loaded from
 the macro and an active set that the arithmetic uses. A fetch starts when a last-split row whose
 group differs from the held one enters S0. Fetching no earlier than S0 keeps at most one group
 pending, which this two-deep scheme needs. The memory section below gives the fetch cycle by cycle.
@@ -209,7 +215,7 @@ Parameter macro
 
 The ``fakeram7_64x256`` macro has one port, so each cycle it does one of four things: read the
 first word of a fetch, read the second word, serve an APB read or write, or nothing. Group g takes
-words 2g (biases) and 2g + 1 (scale, shift and zero point). For a row R with a new group entering S0
+words 2g (biases) and 2g + 1 (scale, shift, zero point and ``relu``). For a row R with a new group entering S0
 at edge e, the fetch runs as follows:
 
 =====  ===================================================================================
@@ -219,7 +225,7 @@ e      R enters S0. Word 2g is read.
 e+1    Word 2g + 1 is read. Word 2g is registered at the macro.
 e+2    Word 2g reaches the lanes' next bias. Word 2g + 1 is registered at the macro.
 e+3    R enters S3 and the active bias loads from the next set. Word 2g + 1 reaches the next set.
-e+4    R enters S4 and the active scale, shift and zero point load from the next set.
+e+4    R enters S4 and the active scale, shift, zero point and ``relu`` load from the next set.
 =====  ===================================================================================
 
 Each word waits one cycle in the next set before its row needs it, which leaves room for the one
@@ -568,7 +574,7 @@ File                          Contents
 ``drq_lane_pair.sv``          lane-pair band with its ready copy, both accumulator banks and the pair gather register
 ``drq_lane.sv``               one column lane with its two clock gates
 ``drq_accumulate.sv``         forwarding mux, first-split select and the 32-bit loop of one lane
-``drq_requantize.sv``         bias, multiply, shift with rounding, zero point and saturation of one lane
+``drq_requantize.sv``         bias, multiply, shift with rounding, zero point, ``relu`` and saturation of one lane
 ``drq_param_port.sv``         parameter macro port shared by the group fetch and APB accesses
 ``drq_lane_buffer.sv``        one lane's transposer bytes, four blocks of eight rows
 ``drq_transpose_control.sv``  block ring, write slot at S9 and the read-out pipeline
