@@ -14,6 +14,118 @@ index 7ec1bfa..619ae47 100644
      ]
    },
    "spec": "doc/interface.rst",
+diff --git a/rtl/drq_requantize.sv b/rtl/drq_requantize.sv
+index 3ad56c8..8fe1bcb 100644
+--- a/rtl/drq_requantize.sv
++++ b/rtl/drq_requantize.sv
+@@ -1,7 +1,8 @@
+ // Requantizer of one lane, from the S3 sum to the saturated byte at S8. The bias is added exactly in
+ // 33 bits, the product with the unsigned scale is built from two 8-bit halves and summed a stage later,
+ // and the shift rounds half to even from a guard and a sticky bit. The shifted value is clamped to
+-// 11 bits before rounding, which cannot change the saturated result.
++// 11 bits before rounding, which cannot change the saturated result or its sign, so the relu flag
++// can take the sign of the rounded value and select the zero point in place of the sum.
+ module drq_requantize (
+   input  logic        clk,
+   input  logic        param_clk,
+@@ -19,18 +20,19 @@ module drq_requantize (
+ 
+   // Parameter sets
+   logic [31:0] next_bias;
+-  logic [28:0] next_fields;
++  logic [29:0] next_fields;
+   logic [31:0] active_bias;
+   logic [15:0] active_scale;
+   logic [4:0]  active_shift;
+   logic [7:0]  active_zero;
++  logic        active_relu;
+ 
+   always_ff @(posedge param_clk) begin
+     if (load_bias) begin
+       next_bias <= param_word;
+     end
+     if (load_fields) begin
+-      next_fields <= param_word[28:0];
++      next_fields <= param_word[29:0];
+     end
+     if (s2_switch) begin
+       active_bias <= next_bias;
+@@ -39,6 +41,7 @@ module drq_requantize (
+       active_scale <= next_fields[15:0];
+       active_shift <= next_fields[20:16];
+       active_zero  <= next_fields[28:21];
++      active_relu  <= next_fields[29];
+     end
+   end
+ 
+@@ -76,23 +79,27 @@ module drq_requantize (
+   logic signed [41:0] high_s5;
+   logic [4:0]         shift_s5;
+   logic [7:0]         zero_s5;
++  logic               relu_s5;
+ 
+   always_ff @(posedge clk) begin
+     low_s5   <= biased_s4 * $signed({1'b0, active_scale[7:0]});
+     high_s5  <= biased_s4 * $signed({1'b0, active_scale[15:8]});
+     shift_s5 <= active_shift;
+     zero_s5  <= active_zero;
++    relu_s5  <= active_relu;
+   end
+ 
+   // S5 product
+   logic signed [48:0] product_s6;
+   logic [4:0]         shift_s6;
+   logic [7:0]         zero_s6;
++  logic               relu_s6;
+ 
+   always_ff @(posedge clk) begin
+     product_s6 <= (49'(high_s5) <<< 8) + 49'(low_s5);
+     shift_s6   <= shift_s5;
+     zero_s6    <= zero_s5;
++    relu_s6    <= relu_s5;
+   end
+ 
+   // S6 shift with guard and sticky bits
+@@ -104,6 +111,7 @@ module drq_requantize (
+   logic               guard_s7;
+   logic               sticky_s7;
+   logic [7:0]         zero_s7;
++  logic               relu_s7;
+ 
+   assign shifted     = $signed({product_s6, 1'b0}) >>> shift_s6;
+   assign floor_value = shifted[49:1];
+@@ -126,24 +134,29 @@ module drq_requantize (
+     guard_s7  <= shifted[0];
+     sticky_s7 <= |(product_s6[29:0] & sticky_mask);
+     zero_s7   <= zero_s6;
++    relu_s7   <= relu_s6;
+   end
+ 
+   // S7 round half to even
+   logic signed [10:0] rounded_s8;
+   logic [7:0]         zero_s8;
++  logic               relu_s8;
+ 
+   always_ff @(posedge clk) begin
+     rounded_s8 <= floor_s7 + $signed({10'd0, guard_s7 & (sticky_s7 | floor_s7[0])});
+     zero_s8    <= zero_s7;
++    relu_s8    <= relu_s7;
+   end
+ 
+-  // S8 zero point and saturation
++  // S8 zero point, relu and saturation
+   logic signed [11:0] offset;
+ 
+   assign offset = $signed({rounded_s8[10], rounded_s8}) + $signed({{4{zero_s8[7]}}, zero_s8});
+ 
+   always_comb begin
+-    if (offset > 12'sd127) begin
++    if (relu_s8 && rounded_s8[10]) begin
++      result = zero_s8;
++    end else if (offset > 12'sd127) begin
+       result = 8'h7f;
+     end else if (offset < -12'sd128) begin
+       result = 8'h80;
 diff --git a/tb/drq_model.sv b/tb/drq_model.sv
 index 00a6d30..7ea6b53 100644
 --- a/tb/drq_model.sv
