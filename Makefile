@@ -23,7 +23,7 @@ export DESIGN_TOP
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci signoff \
 	readme-picture tool-versions FORCE
-all: gds picture views
+all: gds picture views eco-gds eco-views
 
 # A stage is redone only when the content of its inputs or settings changes. Each target depends on a
 # hash file that is rewritten only when the hash differs, and make then compares dates as usual.
@@ -156,6 +156,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_north_pins.txt: $(NORTH_PIN_ORDER)
 	cp $< $@
 
 include scripts/views.mk
+include eco/eco.mk
 
 # Floorplan and scan check, on the last placed DEF
 CHECK_STAGE ?= detail_place
@@ -204,19 +205,22 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_DIR = $(BUILD)/signoff
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-# The test command: the function checks of the sign-off, the flow through placement with its own
-# checks, and the early sign-off run on the stitched placement.
+# The test command: the function checks of the sign-off on release 1.0 and on the patched copy of
+# release 1.1, the flow through placement with its own checks, and the early sign-off run on the
+# stitched placement.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
+	$(MAKE) eco-ci
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
-# does not make
+# does not make, first for release 1.0 and then for the ECO of release 1.1
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
 	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef RESET_NETLIST=$(FLOW_DIR)/6_final.v
 	$(MAKE) check-floorplan CHECK_STAGE=finish
+	$(MAKE) eco-signoff
 
 tool-versions:
 	$(tool_versions)

@@ -3,12 +3,13 @@
 CHECKS_DIR = $(BUILD)/checks
 CASES_DIR = tests/cases
 
-# Layout stage that the checks read, such as detail_place or 6_final
+# Layout stage that the checks read, such as detail_place or 6_final, and the folder it lies in
 CHECKS_STAGE ?= detail_place
-CHECKS_DEF = $(FLOW_DIR)/$(CHECKS_STAGE).def
-CHECKS_NETLIST = $(FLOW_DIR)/$(CHECKS_STAGE).v
-CHECKS_SPEF ?= $(FLOW_DIR)/$(CHECKS_STAGE).spef
-CHECKS_LAYOUT = $(if $(filter $(CHECKS_STAGE),$(STAGES)),$(FLOW_DIR)/$(CHECKS_STAGE).odb,$(CHECKS_DEF))
+CHECKS_FLOW_DIR ?= $(FLOW_DIR)
+CHECKS_DEF = $(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).def
+CHECKS_NETLIST = $(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).v
+CHECKS_SPEF ?= $(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).spef
+CHECKS_LAYOUT = $(if $(filter $(CHECKS_STAGE),$(STAGES)),$(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).odb,$(CHECKS_DEF))
 
 # Netlist for the reset simulation of gates
 RESET_NETLIST ?= $(SYNTH_NETLIST)

@@ -1,0 +1,177 @@
+# Release 1.1: the relu patch, applied as an ECO to the routed database of release 1.0
+
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/relu.patch
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_FINAL = $(ECO_FLOW)/6_final
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
+
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco-views eco-equiv eco-own-checks eco-own-checks-bad \
+	eco-check-floorplan eco-check-views eco-check-views-bad eco-ci eco-signoff eco-all
+
+eco-all: eco-gds eco-views
+
+# Patched copy of the sources
+# The copy holds what the sign-off and synthesis read, and the patch is applied to it whole.
+ECO_COPIED = design.json rtl tb models constraints doc
+ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f | sort)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+eco-src: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/src.hash: FORCE
+	$(call update_hash,$@,$(ECO_PATCH) $(ECO_COPIED_FILES),)
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch --no-backup-if-mismatch --forward --batch -p1 -d $(ECO_SRC) -i $(abspath $(ECO_PATCH))
+
+# The sign-off runs from the project's root, so the copy's design description gets paths from there.
+$(ECO_DIR)/design.json: $(ECO_SRC)/design.json eco/relocate_design.py
+	python3 eco/relocate_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+# Synthesis of the patched RTL, with the settings of release 1.0
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.hash: $(ECO_SRC)/design.json FORCE
+	$(call update_hash,$@,$(ECO_RTL_FILES) tools/synth.tcl $(wildcard $(dir $(SDC_FILE))*.sdc),$(synth_vars))
+
+$(ECO_SYNTH_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.hash
+	$(synthesize) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Gate-level patch
+# Both netlists are dumped from the layout tool's database, and the patch is derived from the dumps.
+ECO_PATCH_DIR = $(ECO_DIR)/patch
+ECO_PATCH_TCL = $(ECO_PATCH_DIR)/patch.tcl
+ECO_SWAP = $(join $(addsuffix :,$(SCAN_SWAP_FROM)),$(SCAN_SWAP_TO))
+
+eco-patch: $(ECO_PATCH_TCL)
+
+$(ECO_PATCH_DIR)/routed.dump: $(FLOW_DIR)/finish.odb eco/dump_netlist.tcl
+	@mkdir -p $(ECO_PATCH_DIR)
+	DUMP_INPUT=$(FINAL).odb DUMP_FILE=$@ $(run_stage) eco/dump_netlist.tcl > $(ECO_PATCH_DIR)/routed.log 2>&1 \
+		|| { tail -5 $(ECO_PATCH_DIR)/routed.log; exit 1; }
+
+$(ECO_PATCH_DIR)/new.dump: $(ECO_SYNTH_NETLIST) eco/dump_netlist.tcl
+	@mkdir -p $(ECO_PATCH_DIR)
+	DUMP_INPUT=$(ECO_SYNTH_NETLIST) DUMP_FILE=$@ $(run_stage) eco/dump_netlist.tcl > $(ECO_PATCH_DIR)/new.log 2>&1 \
+		|| { tail -5 $(ECO_PATCH_DIR)/new.log; exit 1; }
+
+$(ECO_PATCH_TCL): $(ECO_PATCH_DIR)/new.dump $(ECO_PATCH_DIR)/routed.dump eco/netlist_patch.py
+	$(PYTHON_EXE) eco/netlist_patch.py --new $(ECO_PATCH_DIR)/new.dump --routed $(ECO_PATCH_DIR)/routed.dump \
+		--lib $(LIB_FILES) $(ADDITIONAL_LIBS) --swap $(ECO_SWAP) --hold scan_en=0 scan_mode=0 \
+		--tcl $@ --report $(ECO_PATCH_DIR)/patch.txt
+
+# Layout: the patch on the routed database, then filler and the final files as in release 1.0
+eco-layout: $(ECO_FLOW)/finish.odb
+
+$(ECO_FLOW)/relu.hash: $(ECO_PATCH_TCL) FORCE
+	$(call update_hash,$@,$(ECO_PATCH_TCL) $(FINAL).def eco/relu.tcl $(STAGE_COMMON),$(eco_vars) $(finish_vars))
+
+$(ECO_FLOW)/relu.odb: $(ECO_FLOW)/relu.hash
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	FLOW_STAGE=relu FLOW_INPUT=$(FINAL).odb FLOW_DIR=$(ECO_FLOW) ECO_PATCH_TCL=$(ECO_PATCH_TCL) \
+	$(run_stage) eco/relu.tcl 2>&1 | tee $(ECO_FLOW)/logs/relu.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_FLOW)/finish.hash: $(ECO_FLOW)/relu.odb FORCE
+	$(call update_hash,$@,$(ECO_FLOW)/relu.odb flow/finish.tcl $(STAGE_COMMON),$(finish_vars))
+
+$(ECO_FLOW)/finish.odb: $(ECO_FLOW)/finish.hash
+	FLOW_STAGE=finish FLOW_INPUT=$(ECO_FLOW)/relu.odb FLOW_DIR=$(ECO_FLOW) \
+	$(run_stage) flow/finish.tcl 2>&1 | tee $(ECO_FLOW)/logs/finish.log; test $${PIPESTATUS[0]} -eq 0
+
+eco-gds: $(ECO_FINAL).gds
+
+$(ECO_FINAL).gds: $(ECO_FLOW)/finish.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_FINAL).def --tech $(KLAYOUT_TECH_FILE) \
+		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(ECO_FLOW)/logs/merge.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views of release 1.1, each timing model from a session of its own
+ECO_VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(ECO_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
+	$(ECO_VIEWS)/$(DESIGN_TOP).lef $(ECO_VIEWS)/$(DESIGN_TOP).v $(ECO_VIEWS)/$(DESIGN_TOP).sdc \
+	$(ECO_VIEWS)/$(DESIGN_TOP)_shift.sdc $(ECO_VIEWS)/$(DESIGN_TOP).gds $(ECO_VIEWS)/$(DESIGN_TOP)_north_pins.txt
+
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/$(DESIGN_TOP)_%.lib $(ECO_VIEWS)/$(DESIGN_TOP)_%.spef: $(ECO_FLOW)/finish.odb flow/views.tcl flow/checks.tcl \
+		$(wildcard $(dir $(SDC_FILE))*.sdc)
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_CORNER=$* VIEWS_DIR=$(ECO_VIEWS) FLOW_INPUT=$(ECO_FINAL).odb \
+	$(run_stage) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_VIEWS)/$(DESIGN_TOP).lef: $(ECO_FLOW)/finish.odb flow/views.tcl
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_CORNER=abstract VIEWS_DIR=$(ECO_VIEWS) FLOW_INPUT=$(ECO_FINAL).odb \
+	$(run_stage) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_VIEWS)/$(DESIGN_TOP).v: $(ECO_FLOW)/finish.odb
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_FINAL).v $@
+
+$(ECO_VIEWS)/$(DESIGN_TOP).sdc: $(ECO_FLOW)/finish.odb
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_FINAL).func.sdc $@
+
+$(ECO_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(ECO_FLOW)/finish.odb
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_FINAL).shift.sdc $@
+
+$(ECO_VIEWS)/$(DESIGN_TOP).gds: $(ECO_FINAL).gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN_TOP)_north_pins.txt: $(NORTH_PIN_ORDER)
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+# Equivalence of the ECO netlist with the patched RTL, scan enable low
+eco-equiv: $(ECO_FLOW)/finish.odb $(ECO_SYNTH_NETLIST)
+	set -e; run=$$(cd $(BUILD) && pwd -P)/eco/equiv; \
+	rm -rf $$run; mkdir -p $$run/in; \
+	cp $(ECO_FLOW)/finish.equiv.v $$run/in/net.v; \
+	cp -r $(ECO_SYNTH_DIR)/stages $$run/in/stages; \
+	$(write_reference) -o $$run/in/ref.v $(ECO_RTL_FILES); \
+	printf '%s\n' "$$EQUIV_JOB" > $$run/job.yaml; \
+	cd $$run && $(check_equivalence)
+
+# Own checks on the ECO layout. Utilization is a figure of the floorplan, which the ECO keeps.
+ECO_CHECKS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_FLOW_DIR=$(ECO_FLOW) CHECKS_STAGE=6_final \
+	CHECKS_SPEF=$(ECO_FLOW)/finish.spef RESET_NETLIST=$(ECO_FINAL).v RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-own-checks: $(ECO_FLOW)/finish.odb
+	$(MAKE) own-checks $(ECO_CHECKS)
+	$(MAKE) eco-check-floorplan
+
+eco-own-checks-bad: $(ECO_FLOW)/finish.odb
+	$(MAKE) own-checks-bad $(ECO_CHECKS)
+
+eco-check-floorplan: $(ECO_FLOW)/finish.odb
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(ECO_FINAL).def \
+	$(check_floorplan) 2>&1 | tee $(ECO_FLOW)/reports/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+eco-check-views:
+	$(MAKE) check-views VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-check-views-bad:
+	$(MAKE) check-views-bad VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks
+
+# Function checks of the patched design, for CI
+eco-ci: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/eco-ci
+
+# The whole sign-off of the ECO layout with its figures recorded, then the own checks
+eco-signoff: eco-all $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)_eco
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-equiv
