@@ -9,7 +9,7 @@ ECO_VIEWS = $(ECO_DIR)/views
 ECO_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
 
 .PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco-views eco-equiv eco-own-checks eco-own-checks-bad \
-	eco-check-floorplan eco-check-views eco-check-views-bad eco-ci eco-signoff eco-all
+	eco-check-floorplan eco-check-floorplan-bad eco-check-views eco-check-views-bad eco-ci eco-signoff eco-all
 
 eco-all: eco-gds eco-views
 
@@ -147,7 +147,7 @@ eco-equiv: $(ECO_FLOW)/finish.odb $(ECO_SYNTH_NETLIST)
 
 # Own checks on the ECO layout. Utilization is a figure of the floorplan, which the ECO keeps.
 ECO_CHECKS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_FLOW_DIR=$(ECO_FLOW) CHECKS_STAGE=6_final \
-	CHECKS_SPEF=$(ECO_FLOW)/finish.spef RESET_NETLIST=$(ECO_FINAL).v RTL_FILES="$(ECO_RTL_FILES)"
+	CHECKS_SPEF=$(ECO_FLOW)/finish.spef RESET_NETLIST=$(ECO_FINAL).v RESET_RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-own-checks: $(ECO_FLOW)/finish.odb
 	$(MAKE) own-checks $(ECO_CHECKS)
@@ -155,10 +155,24 @@ eco-own-checks: $(ECO_FLOW)/finish.odb
 
 eco-own-checks-bad: $(ECO_FLOW)/finish.odb
 	$(MAKE) own-checks-bad $(ECO_CHECKS)
+	$(MAKE) eco-check-floorplan-bad
+
+# The new registers go into the chains nearest them, so the chains may differ by that many flops
+# more than the single flop of release 1.0.
+ECO_NEW_REGISTERS = $(shell sed -n 's/^new registers: //p' $(ECO_PATCH_DIR)/patch.txt)
 
 eco-check-floorplan: $(ECO_FLOW)/finish.odb
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(ECO_FINAL).def \
+	CHECK_CHAIN_SPREAD=$$((1 + $(ECO_NEW_REGISTERS))) \
 	$(check_floorplan) 2>&1 | tee $(ECO_FLOW)/reports/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# Bad input: the ECO layout held to release 1.0's spread of one flop, which its chains exceed
+eco-check-floorplan-bad: $(ECO_FLOW)/finish.odb
+	@mkdir -p $(ECO_DIR)/checks/bad
+	! CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(ECO_FINAL).def CHECK_CHAIN_SPREAD=1 \
+	$(check_floorplan) > $(ECO_DIR)/checks/bad/floorplan.log 2>&1
+	grep -q "core_clk scan chains differ by more than 1 flops" $(ECO_DIR)/checks/bad/floorplan.log
+	@echo "Floorplan check fails on the ECO layout with release 1.0's chain spread, as it must"
 
 eco-check-views:
 	$(MAKE) check-views VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks

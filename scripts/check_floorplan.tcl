@@ -462,8 +462,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend lengths $length
     }
 }
-if {[llength $lengths] == $core_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fail "core_clk scan chains are not balanced: $lengths"
+# An ECO links each new flop into the chain nearest it, so its chains may differ by the flops it adds.
+set chain_spread [expr {[info exists ::env(CHECK_CHAIN_SPREAD)] ? $::env(CHECK_CHAIN_SPREAD) : 1}]
+if {[llength $lengths] == $core_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $chain_spread} {
+    fail "core_clk scan chains differ by more than $chain_spread flops: $lengths"
 }
 set flops 0
 foreach inst [$block getInsts] {

@@ -11,7 +11,8 @@ CHECKS_NETLIST = $(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).v
 CHECKS_SPEF ?= $(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).spef
 CHECKS_LAYOUT = $(if $(filter $(CHECKS_STAGE),$(STAGES)),$(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).odb,$(CHECKS_DEF))
 
-# Netlist for the reset simulation of gates
+# RTL and netlist of the reset simulation
+RESET_RTL_FILES ?= $(RTL_FILES)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 
 # Every check is stopped after this many seconds, and a stopped check fails.
@@ -93,7 +94,7 @@ check-reset-x: check-reset-x-rtl check-reset-x-gates
 check-reset-x-rtl:
 	$(need_simulator)
 	@mkdir -p $(RESET_DIR)
-	printf '%s\n' $(RTL_MODELS) $(RTL_FILES) tb/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(RTL_MODELS) $(RESET_RTL_FILES) tb/reset_x_tb.sv > $(RESET_DIR)/rtl.f
 	$(call simulation,$(call reset_rtl,$(RESET_DIR)/rtl.f),$(RESET_DIR)/rtl.log,6)
 
 check-reset-x-gates: $(RESET_NETLIST)
