@@ -175,10 +175,10 @@ eco-check-floorplan-bad: $(ECO_FLOW)/finish.odb
 	@echo "Floorplan check fails on the ECO layout with release 1.0's chain spread, as it must"
 
 eco-check-views:
-	$(MAKE) check-views VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) check-views CHECKED_VIEWS=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks
 
 eco-check-views-bad:
-	$(MAKE) check-views-bad VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) check-views-bad CHECKED_VIEWS=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks
 
 # Function checks of the patched design, for CI
 eco-ci: $(ECO_DIR)/design.json

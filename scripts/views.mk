@@ -2,11 +2,14 @@
 
 VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
 VIEWS_DEF = $(FLOW_DIR)/6_final.def
-VIEWS_LEF = $(VIEWS_DIR)/$(DESIGN_TOP).lef
+
+# Folder of the views that the checks read
+CHECKED_VIEWS ?= $(VIEWS_DIR)
+VIEWS_LEF = $(CHECKED_VIEWS)/$(DESIGN_TOP).lef
 
 check_views = $(openroad_check) scripts/check_views.tcl
 check_abstract = timeout $(CHECK_SECONDS) $(PYTHON_EXE) scripts/check_abstract.py --def $(VIEWS_DEF) \
-	--gds $(VIEWS_DIR)/$(DESIGN_TOP).gds --tech $(KLAYOUT_TECH_FILE) --north-pins $(NORTH_PIN_ORDER) --top $(DESIGN_TOP)
+	--gds $(CHECKED_VIEWS)/$(DESIGN_TOP).gds --tech $(KLAYOUT_TECH_FILE) --north-pins $(NORTH_PIN_ORDER) --top $(DESIGN_TOP)
 
 # The target names take the Makefile's corners, so the file is included after they are set.
 ifeq ($(VIEW_CORNERS),)
@@ -26,19 +29,19 @@ check-views: $(VIEWS_TIMING_TARGETS) check-views-abstract
 $(VIEWS_BLOCK_TARGETS): views-block-%:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	CHECK_CORNER=$* CHECK_PART=block CHECK_DIR=$(VIEWS_CHECK_DIR) CHECK_DEF=$(VIEWS_DEF) \
-	CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef $(check_views) > $(VIEWS_CHECK_DIR)/block_$*.log 2>&1 \
+	CHECK_SPEF=$(CHECKED_VIEWS)/$(DESIGN_TOP)_$*.spef $(check_views) > $(VIEWS_CHECK_DIR)/block_$*.log 2>&1 \
 		|| { tail -5 $(VIEWS_CHECK_DIR)/block_$*.log; exit 1; }
 	@grep '^Reference' $(VIEWS_CHECK_DIR)/block_$*.log
 
 $(VIEWS_TIMING_TARGETS): check-views-timing-%: views-block-%
 	CHECK_CORNER=$* CHECK_PART=view CHECK_DIR=$(VIEWS_CHECK_DIR) CHECK_LEF=$(VIEWS_LEF) \
-	CHECK_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib $(check_views) 2>&1 | tee $(VIEWS_CHECK_DIR)/view_$*.log \
+	CHECK_LIB=$(CHECKED_VIEWS)/$(DESIGN_TOP)_$*.lib $(check_views) 2>&1 | tee $(VIEWS_CHECK_DIR)/view_$*.log \
 		| grep -v '^\[INFO\|STA-1212\|ORD-2056\|^  fake'; test $${PIPESTATUS[0]} -eq 0
 
 # Abstract and GDS
 check-views-abstract:
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	$(check_abstract) --lef $(VIEWS_LEF) --handoff-north-pins $(VIEWS_DIR)/$(DESIGN_TOP)_north_pins.txt \
+	$(check_abstract) --lef $(VIEWS_LEF) --handoff-north-pins $(CHECKED_VIEWS)/$(DESIGN_TOP)_north_pins.txt \
 		2>&1 | tee $(VIEWS_CHECK_DIR)/abstract.log; test $${PIPESTATUS[0]} -eq 0
 
 # Bad inputs: the slow model without the setup arc of one drain_data bit, and the abstract without the
@@ -47,7 +50,7 @@ views_missing_arc = '^FAIL: drain_inputs setup: 1 of [0-9]* ports have no path i
 
 check-views-bad: views-block-slow
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad
-	$(PYTHON_EXE) $(CASES_DIR)/views_arc_removed.py $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib \
+	$(PYTHON_EXE) $(CASES_DIR)/views_arc_removed.py $(CHECKED_VIEWS)/$(DESIGN_TOP)_slow.lib \
 		$(VIEWS_CHECK_DIR)/bad/$(DESIGN_TOP)_slow.lib 'drain_data[100]' setup_rising
 	cp $(VIEWS_CHECK_DIR)/block_slow.txt $(VIEWS_CHECK_DIR)/bad/
 	! CHECK_CORNER=slow CHECK_PART=view CHECK_DIR=$(VIEWS_CHECK_DIR)/bad CHECK_LEF=$(VIEWS_LEF) \
