@@ -107,12 +107,12 @@ $(PICTURE): $(FLOW_DIR)/finish.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_FILE=$@ \
 	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(GDS_DIR)/picture.log; test $${PIPESTATUS[0]} -eq 0
 
-# The README's picture, scaled down from the routed block's
+# The README's picture, scaled down from that of the ECO layout of release 1.1
 README_PICTURE = doc/images/$(DESIGN_TOP).png
 
-readme-picture: $(PICTURE)
+readme-picture: eco-picture
 	@mkdir -p $(dir $(README_PICTURE))
-	convert $(PICTURE) -resize 1000x -colors 64 $(README_PICTURE)
+	convert $(ECO_PICTURE) -resize 1000x -colors 64 $(README_PICTURE)
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own.

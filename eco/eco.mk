@@ -8,10 +8,10 @@ ECO_FINAL = $(ECO_FLOW)/6_final
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
 
-.PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco-views eco-equiv eco-own-checks eco-own-checks-bad \
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco-picture eco-views eco-equiv eco-own-checks eco-own-checks-bad \
 	eco-check-floorplan eco-check-floorplan-bad eco-check-views eco-check-views-bad eco-ci eco-signoff eco-all
 
-eco-all: eco-gds eco-views
+eco-all: eco-gds eco-picture eco-views
 
 # Patched copy of the sources
 # The copy holds what the sign-off and synthesis read, and the patch is applied to it whole.
@@ -96,6 +96,16 @@ $(ECO_FINAL).gds: $(ECO_FLOW)/finish.odb flow/merge_gds.py
 		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(ECO_FLOW)/logs/merge.log; \
 		test $${PIPESTATUS[0]} -eq 0
+
+# Picture of the ECO layout, drawn as release 1.0's
+ECO_PICTURE = $(ECO_DIR)/gds/$(DESIGN_TOP).png
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FLOW)/finish.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_FILE=$@ \
+	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(dir $@)picture.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hand-off views of release 1.1, each timing model from a session of its own
 ECO_VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(ECO_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
