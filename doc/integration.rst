@@ -4,8 +4,39 @@ DRQ slice integration notes
 The DRQ slice is delivered as one flat hard macro, ``drq``, for the GEMM core's floorplan. Four of
 them sit under each 32 x 32 array, one per eight columns, between the array on the north and the
 writeback staging buffer on the south. These notes list what the integrator needs beyond the
-ports and protocols of the DRQ slice interface. Figures come from the sign-off run of release 1.0
-(runs/ record *Release 1.0*) unless a line names another run.
+ports and protocols of the DRQ slice interface. They describe release 1.1, which is release 1.0's
+routed block with one functional ECO. Figures come from the sign-off run of release 1.1 (runs/
+record *Release 1.1*) unless a line names another run.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a ReLU to the requantizer. Bit 29 of each lane's field in parameter word 2g + 1
+becomes that channel's ``relu`` flag (DRQ slice interface, sections ReLU and Parameter words). It was
+put into release 1.0's routed database as an ECO, so the block's outline, pins and placement are
+those of release 1.0, and only the cells and wires of the change are new.
+
+=============================  ====================================================================
+Item                           Release 1.1 against release 1.0
+=============================  ====================================================================
+Ports, pin order, outline      unchanged. ``drq.lef`` and ``drq_north_pins.txt`` are the same
+                               files, byte for byte, and the sign-off's frozen check finds no change
+                               of pins, pin order or outline.
+Supply straps                  unchanged
+Constraints                    unchanged. ``drq.sdc`` and ``drq_shift.sdc`` are the same files.
+Layout (``drq.gds``)           new. 285 cells added (269 of the patch, 7 repair and 9 hold buffers),
+                               88 cells of dead logic removed, no other cell moved or resized, and
+                               690 nets routed again.
+Netlist (``drq.v``)            new, with 48 more flops (6 in each lane's requantizer)
+Timing models, parasitics      new. The port timing of the block moves by at most 3.2 ps at SS and
+                               0.9 ps at FF (section Views).
+Scan chains                    longer: the 48 new flops join the chains nearest them (section Test)
+Latency and throughput         unchanged: nine cycles and one row per cycle
+Power                          90.47 mW at the workload, as in release 1.0 (section Power)
+=============================  ====================================================================
+
+Software that leaves bit 29 of a field word set gets ReLU on that channel. Release 1.0 ignored the
+bit, so a driver written for it must now clear the bit wherever it wants release 1.0's results.
 
 Outline
 -------
@@ -57,12 +88,32 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: vertical, 1.6 um 
 chip must feed every strap from above, from its own grid or from the pads over the strip, because
 nothing inside the block joins the straps but its own mesh below them.
 
-The block's own static drop is 2.23% on ``VDD`` (15.6 mV) and 2.05% on ``VSS`` (14.3 mV), at the
-workload's power of 90.5 mW at the typical corner, with each accumulator macro taken as 2.0 mW and
-the parameter macro as 0.4 mW. That analysis holds every M9 strap at the supply over its whole
-length, so it is the drop inside the block alone, and the drop of the chip's grid down to the straps
-adds to it. The specification gives the block 3% on each rail. The worst point is at lane pair 3's
-bank 0 macro (x = 277 um).
+The sign-off gives 90.47 mW at the typical corner over the workload run (``test=workload``), in
+both releases. Most of it is the SRAM macros' estimate:
+
+===========================================  ===========  ===========
+Part                                         Release 1.0  Release 1.1
+===========================================  ===========  ===========
+Clock tree and clock pins                    5.67 mW      5.68 mW
+Flops                                        13.91 mW     13.92 mW
+Combinational logic                          4.48 mW      4.46 mW
+Block logic, the sum of the three above      24.05 mW     24.06 mW
+SRAM macros, from their Liberty models       50.01 mW     50.01 mW
+SRAM macros, the specification's addition    16.40 mW     16.40 mW
+Whole block                                  90.47 mW     90.47 mW
+===========================================  ===========  ===========
+
+Leakage (1.22 mW in release 1.1) is included in the parts above. The sign-off adds the
+specification's 2.0 mW for each accumulator macro and 0.4 mW for the parameter macro to the power
+that the macros' typical Liberty models give, so the macros count 66.4 mW where the specification
+meant 16.4 mW. The block's own logic can be budgeted at about 24 mW, apart from the SRAM estimate.
+
+The block's own static drop is 2.23% on ``VDD`` (15.6 mV) and 2.05% on ``VSS`` (14.3 mV) at those
+90.47 mW. Because the macros carry both their Liberty power and the specification's, the figure is
+pessimistic. That analysis holds every M9 strap at the supply over its whole length, so it is the
+drop inside the block alone, and the drop of the chip's grid down to the straps adds to it. The
+specification gives the block 3% on each rail. The worst point is at lane pair 3's bank 0 macro
+(x = 277 um).
 
 Clocks
 ------
@@ -79,7 +130,7 @@ the port registers:
 ============  ======================  ==========  ==========  ==========
 Clock         Port registers          SS (ps)     TT (ps)     FF (ps)
 ============  ======================  ==========  ==========  ==========
-``core_clk``  drain, writeback, scan  255.1       190.6       154.5
+``core_clk``  drain, writeback, scan  255.4       190.7       154.6
 ``apb_clk``   APB                     82.0        60.7        49.0
 ============  ======================  ==========  ==========  ==========
 
@@ -112,28 +163,34 @@ Test
 ``scan_mode`` and ``scan_en`` are 0 in functional operation. In test, ``scan_mode`` high takes both
 reset pins straight to the flops past their synchronizers. In shift mode both clocks run at 10 ns.
 
-==========  ============  =====  ================================  ==========
-Chain       Clock         Flops  Ports                             Inverts
-==========  ============  =====  ================================  ==========
-0           ``core_clk``  1,225  ``scan_in[0]``, ``scan_out[0]``   yes
-1           ``core_clk``  1,226  ``scan_in[1]``, ``scan_out[1]``   no
-2           ``core_clk``  1,225  ``scan_in[2]``, ``scan_out[2]``   yes
-3           ``core_clk``  1,226  ``scan_in[3]``, ``scan_out[3]``   no
-4           ``core_clk``  1,226  ``scan_in[4]``, ``scan_out[4]``   no
-5           ``core_clk``  1,225  ``scan_in[5]``, ``scan_out[5]``   yes
-6           ``core_clk``  1,226  ``scan_in[6]``, ``scan_out[6]``   no
-7           ``core_clk``  1,226  ``scan_in[7]``, ``scan_out[7]``   no
-8           ``apb_clk``   308    ``scan_in[8]``, ``scan_out[8]``   no
-==========  ============  =====  ================================  ==========
+======  ============  ===========  ===========  ================================  ===========
+Chain   Clock         Flops (1.0)  Flops (1.1)  Ports                             Inverts (1.1)
+======  ============  ===========  ===========  ================================  ===========
+0       ``core_clk``  1,225        1,225        ``scan_in[0]``, ``scan_out[0]``   yes
+1       ``core_clk``  1,226        1,238        ``scan_in[1]``, ``scan_out[1]``   no
+2       ``core_clk``  1,225        1,229        ``scan_in[2]``, ``scan_out[2]``   yes
+3       ``core_clk``  1,226        1,243        ``scan_in[3]``, ``scan_out[3]``   yes
+4       ``core_clk``  1,226        1,230        ``scan_in[4]``, ``scan_out[4]``   no
+5       ``core_clk``  1,225        1,225        ``scan_in[5]``, ``scan_out[5]``   yes
+6       ``core_clk``  1,226        1,230        ``scan_in[6]``, ``scan_out[6]``   no
+7       ``core_clk``  1,226        1,233        ``scan_in[7]``, ``scan_out[7]``   yes
+8       ``apb_clk``   308          308          ``scan_in[8]``, ``scan_out[8]``   no
+======  ============  ===========  ===========  ================================  ===========
 
 The core chains are ordered by clock leaf once the clock tree is built, so the order and the
-polarity change with every layout. The test program must take both from the scan shift check of the
-delivered layout (``make own-checks``, which writes ``scan_chains.svh`` under ``build/checks``).
+polarity change with every layout. In release 1.1 each new flop stands just ahead of the nearest
+flop on its own clock net, which adds 17 flops to chain 3 and none to chains 0 and 5, so a shift
+takes 1,243 cycles instead of 1,226. The test program must take the order and the polarity from the
+scan shift check of the delivered layout (``make own-checks`` for release 1.0 and
+``make eco-own-checks`` for release 1.1, which write ``scan_chains.svh`` under ``build/checks`` and
+``build/eco/checks``).
 
 Views
 -----
 
-``make views`` builds every hand-off view from the final routed database into ``build/views``.
+``make views`` builds every hand-off view of release 1.0 from its final routed database into
+``build/views``, and ``make eco-views`` those of release 1.1 from the ECO's database into
+``build/eco/views``.
 
 .. list-table::
    :header-rows: 1
@@ -158,34 +215,39 @@ Views
    * - ``drq_north_pins.txt``
      - Order of the north pins from west to east
 
-The views were read back as the chip will read them (``make check-views``). Each corner's model is
+The views were read back as the chip will read them (``make check-views`` and
+``make eco-check-views``). Each corner's model is
 timed in a one-instance wrapper linked from the abstract, with propagated clocks and the block's
 port budgets applied from outside, and compared with the routed block's own timing of the same
 ports. The wrapper's clocks must be propagated, because with ideal clocks the timer takes the
 block's tree out of the model's arcs. The worst slack of each port group, in ps:
 
-=============  =====  ========  ========  ========  ========
-Ports          Check  SS block  SS view   FF block  FF view
-=============  =====  ========  ========  ========  ========
-Drain inputs   setup  328.05    330.36    448.88    451.08
-Drain inputs   hold   40.05     36.97     13.59     11.80
-drain_ready    setup  349.36    347.95    417.68    415.61
-drain_ready    hold   109.22    111.36    54.29     56.35
-wb_data        setup  251.59    249.71    369.44    367.26
-wb_data        hold   136.44    138.76    67.06     69.13
-wb_valid       setup  252.01    250.50    368.17    365.97
-wb_valid       hold   197.19    199.45    97.20     98.98
-wb_ready       setup  95.83     97.17     250.42    252.32
-wb_ready       hold   119.57    118.47    57.60     55.85
-APB inputs     setup  4317.22   4309.18   4625.28   4620.34
-APB inputs     hold   43.85     44.87     17.02     17.46
-APB outputs    setup  4680.73   4681.01   4818.14   4818.02
-APB outputs    hold   131.56    132.77    67.22     68.04
-=============  =====  ========  ========  ========  ========
+=============  =====  ========  ========  ========  ========  ========
+Ports          Check  SS 1.0    SS block  SS view   FF block  FF view
+=============  =====  ========  ========  ========  ========  ========
+Drain inputs   setup  328.05    325.83    328.14    448.78    450.98
+Drain inputs   hold   40.05     37.84     34.95     13.92     11.89
+drain_ready    setup  349.36    349.99    348.57    416.77    414.73
+drain_ready    hold   109.22    112.38    114.52    55.11     57.15
+wb_data        setup  251.59    253.96    252.00    369.54    367.37
+wb_data        hold   136.44    138.37    140.69    67.00     69.07
+wb_valid       setup  252.01    254.29    252.78    368.30    366.09
+wb_valid       hold   197.19    199.08    201.33    97.11     98.88
+wb_ready       setup  95.83     93.58     94.91     250.31    252.21
+wb_ready       hold   119.57    117.67    116.57    57.68     55.92
+APB inputs     setup  4317.22   4317.21   4309.17   4625.30   4620.36
+APB inputs     hold   43.85     43.83     44.85     17.02     17.46
+APB outputs    setup  4680.73   4680.71   4680.99   4818.11   4817.98
+APB outputs    hold   131.56    131.60    132.82    67.23     68.05
+=============  =====  ========  ========  ========  ========  ========
 
-No port reads more than 2.5 ps better in the model than in the block. A few input arcs read worse,
-on the safe side: up to 14.2 ps at SS (8.9 ps at FF) on the hold of ``drain_data`` in lanes 0 and 1,
-and up to 8.4 ps at SS and 10.2 ps at FF on the setup of some APB inputs. The model writer leaves the
+The column ``SS 1.0`` gives release 1.0's block at SS for comparison, from the read-back of release
+1.0 (runs/ record *Release 1.0*). Between the releases the ports' slack moves by up to 3.2 ps at SS
+and 0.9 ps at FF. The ECO added 48 flops to clock leaves and routed 690 nets again, and the cause of
+each port's move was not traced. No port
+reads more than 2.5 ps better in the model than in the block. A few input arcs read worse, on the
+safe side: up to 14.2 ps at SS (9.0 ps at FF) on the hold of ``drain_data`` in lanes 0 and 1, and up
+to 8.4 ps at SS and 10.2 ps at FF on the setup of some APB inputs. The model writer leaves the
 OCV derate out of its clock-to-output arcs, so ``make views`` scales those arcs by the constraints'
 derates after writing the model. The SPEF of both corners is one extraction, because the kit gives
 one set of extraction rules.
@@ -199,7 +261,8 @@ What rests on estimates
 -----------------------
 
 - The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
-  carry a derate of 10%, their power is the specification's 2.0 mW and 0.4 mW, and the IR figures
-  rest on that power. The GDS holds them as empty cells.
+  carry a derate of 10%, their power is their Liberty models' power plus the specification's
+  2.0 mW and 0.4 mW (section Power), and the IR figures rest on that power. The GDS holds them as
+  empty cells.
 - The kit's DRC deck runs on 47 of the die's 231 windows in a sign-off run, and the kit has no LVS
   deck, so the sign-off traces the metal to the cells' pins and extracts no devices.

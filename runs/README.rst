@@ -119,3 +119,12 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,581 (7,778 cells, 3,803 macros)
+   * - ECO of release 1.1: ReLU on the routed block of release 1.0, round 3
+     - 1c0a454
+     - sign-off of the ECO, 29 checks pass, record fails (not yet recorded)
+     - +56.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,612 (7,809 cells, 3,803 macros)
