@@ -513,6 +513,12 @@ as placement. The vias between the upper layers use a cut pitch that the design 
 limit of 3% per rail. With M9 at 21.6 um, as first built, the drop was 3.49% on VDD and 3.25% on
 VSS at band 0's bank 1, and M9 was brought to the 10.8 um pitch of M8.
 
+The sign-off adds those 16.4 mW to the power that the macros' typical Liberty models give (50.0 mW),
+so the analysis runs at 90.47 mW in both releases: 5.7 mW of clock, 13.9 mW of flops, 4.5 mW of
+combinational logic (24.1 mW of the block's own logic, leakage included) and 66.4 mW of macros.
+The drop is therefore pessimistic by the macros' Liberty power, and the block's logic alone can be
+budgeted at about 24 mW. The integration notes give the figures of each release.
+
 Clock tree
 ~~~~~~~~~~
 
