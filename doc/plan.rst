@@ -565,6 +565,25 @@ the routed layout it is 2 ps, above the largest gap seen between the flow's fina
 sign-off's (1.6 ps at FF). The slice is
 one flat level, so the sign-off times it whole and no timing script across a hierarchy is needed.
 
+ECO of release 1.1
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 goes into release 1.0's routed database as a functional ECO, since release 1.0 is in
+use at the GEMM core's integration. The RTL, model and testbench change is a patch that make
+applies to a copy of the sources, and release 1.0's RTL, scripts and database stay as they are.
+
+The patched copy is synthesized with release 1.0's settings. Its registers, macro inputs and output
+ports are compared with the routed database by random simulation, with registers matched by name,
+and the cones of the registers that differ (the eight transposer input bytes of each lane) and of
+the new registers are copied into the database until they reach logic that it already has. The new
+registers are scan flops on the clock net of a register of their own module, and each is linked
+into its chain just ahead of the nearest flop on that clock net. The old cones are removed where
+nothing else reads them. Release 1.0's cells are locked and held from repair while the new cells
+are placed, repaired and legalized, only the nets whose pins changed are routed again, and
+release 1.0's finish stage fills and writes the final files. The ECO has its own sign-off
+configuration with the block's limits, release 1.0's final layout as its frozen start, and the
+goals of no moved cell and at most twice the patch's cells added.
+
 Module list
 -----------
 
