@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 """Gate-level patch of a routed database from a resynthesized netlist.
 
-Registers are matched by instance name. Every register, macro input and output port of the new
-netlist is compared with the routed database by random simulation of its input function, with the
-registers, macro outputs and input ports as free variables. The cones of the registers that changed,
-and of the new ones, are copied from the new netlist until they reach a net whose function the routed
-database already has, so that unchanged logic is reused and not copied. The result is a Tcl file of
-database edits for the layout's ECO stage, and a short report.
+Registers are matched by name and compared by random simulation. The cones of changed and new
+registers are copied until they reach logic that the database already has, and the edits are
+written as Tcl for the layout's ECO stage.
 """
 
 import argparse
