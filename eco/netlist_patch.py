@@ -330,8 +330,8 @@ def main():
                 output = new_name("net")
                 lines.append(f"add_cell {name} {new.masters[inst]}")
                 lines.append(f"make_net {output}")
-                lines.append(f"connect_pin {name} {pin} [find_net {output}]")
-                result = f"[find_net {output}]"
+                lines.append(f"connect_pin {name} {pin} [net_of {output}]")
+                result = f"[net_of {output}]"
                 new_nets[net] = result
                 for input_pin in cells[new.masters[inst]].inputs:
                     input_net = new.pins[inst].get(input_pin)

@@ -8,7 +8,6 @@ source flow/reports.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-set db [ord::get_db]
 set report $::env(FLOW_DIR)/reports/relu.rpt
 file delete $report
 
@@ -72,10 +71,6 @@ proc net_of {name} {
         error "no net $name in the database"
     }
     return $net
-}
-
-proc find_net {name} {
-    return [net_of $name]
 }
 
 proc make_net {name} {
