@@ -128,3 +128,12 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,612 (7,809 cells, 3,803 macros)
+   * - Release 1.1, clean checkout
+     - f136ace
+     - sign-off of both releases, SIGNOFF PASS, ``--release`` passes
+     - +56.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,612 (7,809 cells, 3,803 macros)

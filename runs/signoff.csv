@@ -16,3 +16,20 @@ drq,setup_slack_ns,0.057882
 drq,synth_cells,42006
 drq,timed_endpoints,42512
 drq,wire_length_um,318161
+drq_eco,bench_latency_cycles,9
+drq_eco,bench_rows_per_cycle,1
+drq_eco,bench_traffic_end_ns,5574.5
+drq_eco,bench_traffic_start_ns,2589.8
+drq_eco,cell_area_um2,7808.45
+drq_eco,core_area_um2,19282
+drq_eco,die_area_um2,20939.2
+drq_eco,excepted_endpoints,1220
+drq_eco,exceptions,10
+drq_eco,hold_slack_ns,0.009166
+drq_eco,max_delays_ns,0.9375
+drq_eco,period_ns,0.9375
+drq_eco,power_mw,90.4726
+drq_eco,setup_slack_ns,0.056802
+drq_eco,synth_cells,41980
+drq_eco,timed_endpoints,42704
+drq_eco,wire_length_um,321371
