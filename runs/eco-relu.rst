@@ -97,7 +97,7 @@ Checks
   (``cells_moved`` 0, ``cells_added`` 285 of at most 538, latency 9, 1.0 rows per cycle,
   ``nets_rerouted`` 690). The record check fails until the run is recorded.
 - The equivalence checker proves the ECO netlist equal to the patched RTL with ``scan_en`` at 0
-  (``make eco-equiv``, EQUIVALENT).
+  (``make eco-equiv``, proved in full).
 - Own checks on the ECO layout (``make eco-own-checks``): scan shift through all nine chains with
   their new lengths, four-state reset on the patched RTL and the ECO netlist, SLVT 0%, utilization
   53.00% at the floorplan (release 1.0's, which the ECO keeps), every loop group met, and the
