@@ -60,6 +60,9 @@ Round 3 on the layout:
    ECO: 88 dead cells removed
    ECO: 285 cells added, 88 removed, 0 moved or resized, 562 nets to route
 
+The SPECIALNETS section (the supply grid) and the PINS section of the ECO's final DEF are the same
+as release 1.0's, byte for byte (compared by the checksums of the two sections).
+
 The 285 cells are the patch's 269, 7 buffers of ``repair_design`` on the new nets and 9 hold cells.
 Release 1.0's cells were locked and ``dont_touch`` meanwhile, so repair resized one new cell and
 none of theirs. The 88 removed cells are the old S8 logic and the hold cells on the transposer
@@ -77,9 +80,13 @@ Corner and check    flow,       flow,       sign-off,     sign-off,
                     before      after       release 1.0   release 1.1
 ==================  ==========  ==========  ============  ============
 setup, func, SS     +50.0       +50.1       +57.9         +56.8
+setup, func, TT     not timed   not timed   +196.3        +194.7
 setup, func, FF     +247.8      +247.7      +248.7        +249.5
 hold, func, SS      +31.4       +31.6       +30.7         +30.8
+hold, func, TT      not timed   not timed   +17.5         +16.2
 hold, func, FF      +10.1       +10.1       +8.5          +9.5
+hold, shift, SS     +31.4       +30.9       +30.7         +29.6
+hold, shift, TT     not timed   not timed   +17.0         +15.8
 hold, shift, FF     +10.1       +10.1       +8.5          +9.2
 ==================  ==========  ==========  ============  ============
 
