@@ -90,22 +90,68 @@ PYTHON_EXE ?= python3
 finish: $(FLOW_DIR)/finish.odb
 gds: $(FINAL).gds
 
-$(FINAL).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
-	@mkdir -p $(GDS_DIR)
-	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH_FILE) \
-		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
-		--allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(GDS_DIR)/merge.log; \
-		test $${PIPESTATUS[0]} -eq 0
+# GDS, picture and hand-off views of a final layout, from its flow folder into a folder for the GDS
+# merge and the picture and a folder of views. Each corner's timing model comes from a session of
+# its own.
+VIEW_CORNERS = slow fast
+view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).lib $(1)/$(DESIGN_TOP)_$(corner).spef) \
+	$(1)/$(DESIGN_TOP).lef $(1)/$(DESIGN_TOP).v $(1)/$(DESIGN_TOP).sdc \
+	$(1)/$(DESIGN_TOP)_shift.sdc $(1)/$(DESIGN_TOP).gds $(1)/$(DESIGN_TOP)_north_pins.txt
+
+define final_rules
+$(1)/6_final.gds: $(1)/finish.odb flow/merge_gds.py
+	@mkdir -p $(2)
+	$$(PYTHON_EXE) flow/merge_gds.py --def $(1)/6_final.def --tech $$(KLAYOUT_TECH_FILE) \
+		--lef $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) --gds $$(GDS_FILES) \
+		--allow-empty '$$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $$@ 2>&1 | tee $(2)/merge.log; \
+		test $$$${PIPESTATUS[0]} -eq 0
 
 # Picture of the routed block, drawn offscreen
+$(2)/$(DESIGN_TOP).png: $(1)/finish.odb flow/picture.tcl
+	@mkdir -p $(2)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_FILE=$$@ \
+	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(2)/picture.log; test $$$${PIPESTATUS[0]} -eq 0
+
+$(3)/$(DESIGN_TOP)_%.lib $(3)/$(DESIGN_TOP)_%.spef: $(1)/finish.odb flow/views.tcl flow/checks.tcl \
+		$(wildcard $(dir $(SDC_FILE))*.sdc)
+	@mkdir -p $(3)
+	VIEW_CORNER=$$* VIEWS_DIR=$(3) FLOW_INPUT=$(1)/6_final.odb \
+	$$(run_stage) flow/views.tcl 2>&1 | tee $(3)/$$*.log; test $$$${PIPESTATUS[0]} -eq 0
+
+$(3)/$(DESIGN_TOP).lef: $(1)/finish.odb flow/views.tcl
+	@mkdir -p $(3)
+	VIEW_CORNER=abstract VIEWS_DIR=$(3) FLOW_INPUT=$(1)/6_final.odb \
+	$$(run_stage) flow/views.tcl 2>&1 | tee $(3)/abstract.log; test $$$${PIPESTATUS[0]} -eq 0
+
+$(3)/$(DESIGN_TOP).v: $(1)/finish.odb
+	@mkdir -p $(3)
+	cp $(1)/6_final.v $$@
+
+$(3)/$(DESIGN_TOP).sdc: $(1)/finish.odb
+	@mkdir -p $(3)
+	cp $(1)/6_final.func.sdc $$@
+
+$(3)/$(DESIGN_TOP)_shift.sdc: $(1)/finish.odb
+	@mkdir -p $(3)
+	cp $(1)/6_final.shift.sdc $$@
+
+$(3)/$(DESIGN_TOP).gds: $(1)/6_final.gds
+	@mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/$(DESIGN_TOP)_north_pins.txt: $$(NORTH_PIN_ORDER)
+	@mkdir -p $(3)
+	cp $$< $$@
+endef
+
 PICTURE = $(GDS_DIR)/$(DESIGN_TOP).png
+VIEWS_DIR = $(BUILD)/views
+VIEWS = $(call view_files,$(VIEWS_DIR))
 
 picture: $(PICTURE)
+views: $(VIEWS)
 
-$(PICTURE): $(FLOW_DIR)/finish.odb flow/picture.tcl
-	@mkdir -p $(GDS_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_FILE=$@ \
-	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(GDS_DIR)/picture.log; test $${PIPESTATUS[0]} -eq 0
+$(eval $(call final_rules,$(FLOW_DIR),$(GDS_DIR),$(VIEWS_DIR)))
 
 # The README's picture, scaled down from that of the ECO layout of release 1.1
 README_PICTURE = doc/images/$(DESIGN_TOP).png
@@ -113,47 +159,6 @@ README_PICTURE = doc/images/$(DESIGN_TOP).png
 readme-picture: eco-picture
 	@mkdir -p $(dir $(README_PICTURE))
 	convert $(ECO_PICTURE) -resize 1000x -colors 64 $(README_PICTURE)
-
-# Hand-off views
-# Each corner's timing model comes from a session of its own.
-VIEWS_DIR = $(BUILD)/views
-VIEW_CORNERS = slow fast
-VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
-	$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).sdc \
-	$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP)_north_pins.txt
-
-views: $(VIEWS)
-
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(FLOW_DIR)/finish.odb flow/views.tcl flow/checks.tcl \
-		$(wildcard $(dir $(SDC_FILE))*.sdc)
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) FLOW_INPUT=$(FINAL).odb \
-	$(run_stage) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0
-
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/finish.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=abstract VIEWS_DIR=$(VIEWS_DIR) FLOW_INPUT=$(FINAL).odb \
-	$(run_stage) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log; test $${PIPESTATUS[0]} -eq 0
-
-$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/finish.odb
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL).v $@
-
-$(VIEWS_DIR)/$(DESIGN_TOP).sdc: $(FLOW_DIR)/finish.odb
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL).func.sdc $@
-
-$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(FLOW_DIR)/finish.odb
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL).shift.sdc $@
-
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL).gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/$(DESIGN_TOP)_north_pins.txt: $(NORTH_PIN_ORDER)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
 
 include scripts/views.mk
 include eco/eco.mk

@@ -89,61 +89,15 @@ $(ECO_FLOW)/finish.odb: $(ECO_FLOW)/finish.hash
 	FLOW_STAGE=finish FLOW_INPUT=$(ECO_FLOW)/relu.odb FLOW_DIR=$(ECO_FLOW) \
 	$(run_stage) flow/finish.tcl 2>&1 | tee $(ECO_FLOW)/logs/finish.log; test $${PIPESTATUS[0]} -eq 0
 
-eco-gds: $(ECO_FINAL).gds
-
-$(ECO_FINAL).gds: $(ECO_FLOW)/finish.odb flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_FINAL).def --tech $(KLAYOUT_TECH_FILE) \
-		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
-		--allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(ECO_FLOW)/logs/merge.log; \
-		test $${PIPESTATUS[0]} -eq 0
-
-# Picture of the ECO layout, drawn as release 1.0's
+# GDS, picture and hand-off views of release 1.1, made as release 1.0's
 ECO_PICTURE = $(ECO_DIR)/gds/$(DESIGN_TOP).png
+ECO_VIEW_FILES = $(call view_files,$(ECO_VIEWS))
 
+eco-gds: $(ECO_FINAL).gds
 eco-picture: $(ECO_PICTURE)
-
-$(ECO_PICTURE): $(ECO_FLOW)/finish.odb flow/picture.tcl
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_FILE=$@ \
-	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(dir $@)picture.log; test $${PIPESTATUS[0]} -eq 0
-
-# Hand-off views of release 1.1, each timing model from a session of its own
-ECO_VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(ECO_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
-	$(ECO_VIEWS)/$(DESIGN_TOP).lef $(ECO_VIEWS)/$(DESIGN_TOP).v $(ECO_VIEWS)/$(DESIGN_TOP).sdc \
-	$(ECO_VIEWS)/$(DESIGN_TOP)_shift.sdc $(ECO_VIEWS)/$(DESIGN_TOP).gds $(ECO_VIEWS)/$(DESIGN_TOP)_north_pins.txt
-
 eco-views: $(ECO_VIEW_FILES)
 
-$(ECO_VIEWS)/$(DESIGN_TOP)_%.lib $(ECO_VIEWS)/$(DESIGN_TOP)_%.spef: $(ECO_FLOW)/finish.odb flow/views.tcl flow/checks.tcl \
-		$(wildcard $(dir $(SDC_FILE))*.sdc)
-	@mkdir -p $(ECO_VIEWS)
-	VIEW_CORNER=$* VIEWS_DIR=$(ECO_VIEWS) FLOW_INPUT=$(ECO_FINAL).odb \
-	$(run_stage) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/$*.log; test $${PIPESTATUS[0]} -eq 0
-
-$(ECO_VIEWS)/$(DESIGN_TOP).lef: $(ECO_FLOW)/finish.odb flow/views.tcl
-	@mkdir -p $(ECO_VIEWS)
-	VIEW_CORNER=abstract VIEWS_DIR=$(ECO_VIEWS) FLOW_INPUT=$(ECO_FINAL).odb \
-	$(run_stage) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/abstract.log; test $${PIPESTATUS[0]} -eq 0
-
-$(ECO_VIEWS)/$(DESIGN_TOP).v: $(ECO_FLOW)/finish.odb
-	@mkdir -p $(ECO_VIEWS)
-	cp $(ECO_FINAL).v $@
-
-$(ECO_VIEWS)/$(DESIGN_TOP).sdc: $(ECO_FLOW)/finish.odb
-	@mkdir -p $(ECO_VIEWS)
-	cp $(ECO_FINAL).func.sdc $@
-
-$(ECO_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(ECO_FLOW)/finish.odb
-	@mkdir -p $(ECO_VIEWS)
-	cp $(ECO_FINAL).shift.sdc $@
-
-$(ECO_VIEWS)/$(DESIGN_TOP).gds: $(ECO_FINAL).gds
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
-
-$(ECO_VIEWS)/$(DESIGN_TOP)_north_pins.txt: $(NORTH_PIN_ORDER)
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
+$(eval $(call final_rules,$(ECO_FLOW),$(ECO_DIR)/gds,$(ECO_VIEWS)))
 
 # Equivalence of the ECO netlist with the patched RTL, scan enable low
 eco-equiv: $(ECO_FLOW)/finish.odb $(ECO_SYNTH_NETLIST)
