@@ -182,19 +182,26 @@ check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	grep -q "die is (.*) um, not the frozen" $(FLOW_DIR)/bad/check.log
 	@echo "Floorplan check fails on the bad layout, as it must"
 
-# Equivalence of the last netlist of the flow against the RTL. The checker runs in the real folder
-# behind the build link, with its inputs one folder below.
-EQUIV_STAGE ?= scan_stitch
+# Equivalence of a layout netlist against its RTL, from the netlist, the synthesis stages, the RTL
+# files and a run folder under build/. The checker runs in the real folder behind the build link,
+# with its inputs one folder below.
 export EQUIV_JOB = $(equiv_job)
 
-equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
-	set -e; run=$$(cd $(BUILD) && pwd -P)/equiv; \
+define check_netlist
+	set -e; run=$$(cd $(BUILD) && pwd -P)/$(4); \
 	rm -rf $$run; mkdir -p $$run/in; \
-	cp $(FLOW_DIR)/$(EQUIV_STAGE).equiv.v $$run/in/net.v; \
-	cp -r $(SYNTH_DIR)/stages $$run/in/stages; \
-	$(write_reference) -o $$run/in/ref.v $(RTL_FILES); \
+	cp $(1) $$run/in/net.v; \
+	cp -r $(2) $$run/in/stages; \
+	$(write_reference) -o $$run/in/ref.v $(3); \
 	printf '%s\n' "$$EQUIV_JOB" > $$run/job.yaml; \
 	cd $$run && $(check_equivalence)
+endef
+
+# The last netlist of the flow
+EQUIV_STAGE ?= scan_stitch
+
+equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
+	$(call check_netlist,$(FLOW_DIR)/$(EQUIV_STAGE).equiv.v,$(SYNTH_DIR)/stages,$(RTL_FILES),equiv)
 
 # Continuous integration: synthesis, the flow through global placement and scan stitching with its
 # checks, the equivalence check and the floorplan check

@@ -101,13 +101,7 @@ $(eval $(call final_rules,$(ECO_FLOW),$(ECO_DIR)/gds,$(ECO_VIEWS)))
 
 # Equivalence of the ECO netlist with the patched RTL, scan enable low
 eco-equiv: $(ECO_FLOW)/finish.odb $(ECO_SYNTH_NETLIST)
-	set -e; run=$$(cd $(BUILD) && pwd -P)/eco/equiv; \
-	rm -rf $$run; mkdir -p $$run/in; \
-	cp $(ECO_FLOW)/finish.equiv.v $$run/in/net.v; \
-	cp -r $(ECO_SYNTH_DIR)/stages $$run/in/stages; \
-	$(write_reference) -o $$run/in/ref.v $(ECO_RTL_FILES); \
-	printf '%s\n' "$$EQUIV_JOB" > $$run/job.yaml; \
-	cd $$run && $(check_equivalence)
+	$(call check_netlist,$(ECO_FLOW)/finish.equiv.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),eco/equiv)
 
 # Own checks on the ECO layout. Utilization is a figure of the floorplan, which the ECO keeps.
 ECO_CHECKS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_FLOW_DIR=$(ECO_FLOW) CHECKS_STAGE=6_final \
