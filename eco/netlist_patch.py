@@ -9,6 +9,7 @@ written as Tcl for the layout's ECO stage.
 import argparse
 import gzip
 import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
@@ -349,7 +350,7 @@ def main():
         for load, pin in new.loads[clock]:
             if load == inst or load not in routed.masters or not is_register(new, load):
                 continue
-            common = len(_common_prefix(load, inst))
+            common = len(os.path.commonprefix([load, inst]))
             if best is None or common > best[0] or (common == best[0] and load < best[1]):
                 best = (common, load)
         if best is None:
@@ -372,28 +373,17 @@ def main():
     counts = defaultdict(int)
     for master in created.values():
         counts[master] += 1
+    report = [f"compare points: {len(points)}", f"changed registers: {len(changed)}"]
+    report += [f"  changed {inst}" for inst in sorted(changed)]
+    report.append(f"new registers: {len(added)}")
+    report += [f"  new {inst}" for inst in sorted(added)]
+    report.append(f"patch cells: {len(created)} ({len(created) - len(added)} logic, {len(added)} registers)")
+    report += [f"  {counts[master]:4d} {master}" for master in sorted(counts)]
+    report.append(f"routed nets reused as cone inputs: {len(reused)}")
+    text = "\n".join(report) + "\n"
     with open(args.report, "w") as handle:
-        handle.write(f"compare points: {len(points)}\n")
-        handle.write(f"changed registers: {len(changed)}\n")
-        for inst in sorted(changed):
-            handle.write(f"  changed {inst}\n")
-        handle.write(f"new registers: {len(added)}\n")
-        for inst in sorted(added):
-            handle.write(f"  new {inst}\n")
-        handle.write(f"patch cells: {len(created)} ({len(created) - len(added)} logic, {len(added)} registers)\n")
-        for master in sorted(counts):
-            handle.write(f"  {counts[master]:4d} {master}\n")
-        handle.write(f"routed nets reused as cone inputs: {len(reused)}\n")
-    print(open(args.report).read(), end="")
-
-
-def _common_prefix(first, second):
-    length = 0
-    for a, b in zip(first, second):
-        if a != b:
-            break
-        length += 1
-    return first[:length]
+        handle.write(text)
+    print(text, end="")
 
 
 if __name__ == "__main__":
