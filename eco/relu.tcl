@@ -256,7 +256,22 @@ proc nearest_on_clock {register} {
 }
 
 # The scan enable comes from the nearest leaf net of its tree that has a load to spare, since the
-# leaves of release 1.0 are mostly full.
+# leaves of release 1.0 are mostly full. Each leaf's loads are counted once and kept up to date.
+set enable_loads [dict create]
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+    set net [$enable getNet]
+    if {[dict exists $enable_loads [$net getName]]} continue
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr loads
+        }
+    }
+    dict set enable_loads [$net getName] $loads
+}
+
 proc scan_enable_leaf {register} {
     lassign [$register getLocation] x y
     set best ""
@@ -265,13 +280,7 @@ proc scan_enable_leaf {register} {
         if {$inst eq $register} continue
         set enable [$inst findITerm SE]
         if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
-        set loads 0
-        foreach term [[$enable getNet] getITerms] {
-            if {[$term isInputSignal]} {
-                incr loads
-            }
-        }
-        if {$loads >= $::env(SCAN_ENABLE_MAX_FANOUT)} continue
+        if {[dict get $::enable_loads [[$enable getNet] getName]] >= $::env(SCAN_ENABLE_MAX_FANOUT)} continue
         lassign [$inst getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -286,7 +295,9 @@ proc scan_enable_leaf {register} {
 }
 
 foreach register $added_registers {
-    [$register findITerm SE] connect [scan_enable_leaf $register]
+    set leaf [scan_enable_leaf $register]
+    [$register findITerm SE] connect $leaf
+    dict incr enable_loads [$leaf getName]
     set next [nearest_on_clock $register]
     set next_input [$next findITerm SI]
     set chain_net [$next_input getNet]
