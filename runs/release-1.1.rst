@@ -15,10 +15,13 @@ ECO's final DEF is also the same as in the development runs (record *ECO of rele
 figures there hold for this layout. The rows of ``drq_eco`` in ``runs/signoff.csv`` come from this
 run.
 
-Two commits after f136ace change scripts of the ECO without changing its result: e55f201 drops an
-unused variable and a second name for one procedure from the ECO stage, which then wrote the same
-DEF and database, and 877e814 shortens a docstring of the patch derivation, which then wrote the
-same patch file.
+Later commits change scripts and make rules of the ECO without changing its result. e55f201 drops an
+unused variable and a second name for one procedure from the ECO stage, and 2e52409 counts the scan
+enable leaves' loads once; after each the stage wrote the same DEF and database. 877e814 and 25ee2f9
+tidy the patch derivation, which then wrote the same patch file and report. 7658cd7 and the commit
+after it serve both releases from one set of GDS, picture, view and equivalence rules with the same
+commands: the ECO's GDS and views remade by them equal this run's, and both equivalence proofs were
+run again and passed.
 
 The whole sign-off of the ECO, in excerpt:
 
