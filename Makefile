@@ -21,7 +21,7 @@ include scripts/checks.mk
 
 export DESIGN_TOP
 
-.PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci signoff \
+.PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci ci-checks-bad signoff \
 	readme-picture tool-versions FORCE
 all: gds picture views eco-gds eco-views
 
@@ -216,20 +216,44 @@ ci-flow:
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_DIR = $(BUILD)/signoff
 CI_CHECKS = lock,design,bench,coverage,mutants
+# Cores of every sign-off run, pinned so that runs repeat alike
+SIGNOFF_JOBS ?= 8
+signoff_run = signoff run -j $(SIGNOFF_JOBS)
+
+# The function checks of a configuration ($(1)) into a folder ($(2)). A check that a pending row
+# with a 'tool:' reason left open is started once more in a folder of its own and must then pass.
+define ci_checks
+$(signoff_run) $(1) --only $(CI_CHECKS) --out $(2)
+again=$$($(PYTHON_EXE) scripts/open_checks.py $(2)/report.json) || exit 1; \
+for check in $$again; do \
+	echo "$$check was left open by a tool: row; starting it once more"; \
+	$(signoff_run) $(1) --only $$check --out $(2)-$$check || exit 1; \
+	$(PYTHON_EXE) scripts/open_checks.py $(2)-$$check/report.json $$check || exit 1; \
+done
+endef
+
+# Bad input: the report of a run whose mutants check stayed open must not pass
+ci-checks-bad:
+	@mkdir -p $(SIGNOFF_DIR)/bad
+	$(PYTHON_EXE) $(CASES_DIR)/report_check_open.py $(SIGNOFF_DIR)/ci/report.json mutants $(SIGNOFF_DIR)/bad/report.json
+	test "$$($(PYTHON_EXE) scripts/open_checks.py $(SIGNOFF_DIR)/bad/report.json)" = mutants
+	! $(PYTHON_EXE) scripts/open_checks.py $(SIGNOFF_DIR)/bad/report.json mutants > $(SIGNOFF_DIR)/bad/open_checks.log 2>&1
+	$(call expect_failure,$(SIGNOFF_DIR)/bad/open_checks.log,'mutants is open',Open check list)
 
 # The test command: the function checks of the sign-off on release 1.0 and on the patched copy of
 # release 1.1, the flow through placement with its own checks, and the early sign-off run on the
 # stitched placement.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
+	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
+	$(MAKE) ci-checks-bad
 	$(MAKE) eco-ci
 	$(MAKE) ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
+	$(signoff_run) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
 # does not make, first for release 1.0 and then for the ECO of release 1.1
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
+	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
 	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef RESET_NETLIST=$(FLOW_DIR)/6_final.v
 	$(MAKE) check-floorplan CHECK_STAGE=finish
 	$(MAKE) eco-signoff

@@ -140,10 +140,10 @@ eco-check-views-bad:
 
 # Function checks of the patched design, for CI
 eco-ci: $(ECO_DIR)/design.json
-	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/eco-ci
+	$(call ci_checks,$(ECO_CONFIG),$(SIGNOFF_DIR)/eco-ci)
 
 # The whole sign-off of the ECO layout with its figures recorded, then the own checks
 eco-signoff: eco-all $(ECO_DIR)/design.json
-	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)_eco
+	$(signoff_run) $(ECO_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)_eco
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-equiv
