@@ -137,3 +137,13 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,612 (7,809 cells, 3,803 macros)
+   * - CI: the mutant check's start fault, and release runs on 8 cores
+     - 674cb5f
+     - CI passes from a clean clone; ``--release`` of both releases, SIGNOFF PASS, figures equal the
+       record (the columns give release 1.1's)
+     - +56.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,612 (7,809 cells, 3,803 macros)
