@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Checks that a sign-off run left open, read from the run's report.json.
 
-    open_checks.py REPORT           prints the name of each check whose status is open, one a line
+    open_checks.py REPORT           prints each check that is open only through pending rows whose
+                                    reason begins with 'tool:', one a line
     open_checks.py REPORT CHECK...  fails unless each named check has the status pass
 
-The test command starts a check once more when a pending row whose reason begins with 'tool:' left it
-open, and the second run must pass (see the README, section Open items). A report that is missing or
-can't be read, a check that is not in it and a status that is not known fail; none counts as a pass.
+The test command starts such a check once more, and the second run must pass (see the README, section
+Status). A check left open by any other row stays open, as the sign-off command prints it. A report
+that is missing or can't be read, a check that is not in it and a status that is not known fail; none
+counts as a pass.
 """
 
 import json
@@ -15,15 +17,17 @@ import sys
 KNOWN = {"pass", "fail", "error", "open", "n/a"}
 
 
-def statuses(path):
-    """{check: status} of a report, or SystemExit with the reason."""
+def read(path):
+    """{check: (status, whether a tool: row covers every item that did not pass)}, or SystemExit."""
     try:
         with open(path) as stream:
             checks = json.load(stream)["checks"]
-        found = {name: result["status"] for name, result in checks.items()}
+        found = {name: (result["status"], all(item.get("pending", "").startswith("tool:")
+                                              for item in result["items"] if item["status"] != "pass"))
+                 for name, result in checks.items()}
     except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         sys.exit(f"FAIL: {path} can't be read as a sign-off report: {error!r}")
-    unknown = {name: status for name, status in found.items() if status not in KNOWN}
+    unknown = {name: status for name, (status, _) in found.items() if status not in KNOWN}
     if unknown:
         sys.exit(f"FAIL: {path}: unknown status {unknown}")
     return found
@@ -32,10 +36,11 @@ def statuses(path):
 def main(argv):
     if not argv:
         sys.exit(__doc__)
-    found = statuses(argv[0])
+    checks = read(argv[0])
     if len(argv) == 1:
-        print("\n".join(name for name, status in found.items() if status == "open"))
+        print("\n".join(name for name, (status, by_tool) in checks.items() if status == "open" and by_tool))
         return 0
+    found = {name: status for name, (status, _) in checks.items()}
     missed = [f"{name} is {found.get(name, 'not in the report')}" for name in argv[1:] if found.get(name) != "pass"]
     if missed:
         sys.exit(f"FAIL: {argv[0]}: " + "; ".join(missed))
