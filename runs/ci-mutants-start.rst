@@ -36,10 +36,11 @@ What changed (commit 674cb5f)
   ``scripts/open_checks.py``, starts every check that was left open once more in a folder of its own
   (``build/signoff/ci-mutants``, ``build/signoff/eco-ci-mutants``), and fails unless that run's
   report gives the check the status pass. A missing or unreadable report, a missing check and an
-  unknown status fail too.
-- ``make ci-checks-bad`` copies the report of the function run with the mutant check set to open:
-  the list of open checks must then be ``mutants``, and the same report must fail as the second
-  run's. It fails as it must.
+  unknown status fail too. Since commit 818b532, only a check whose every miss lies under a
+  ``tool:`` row is started again; one left open by another row stays open, as the command prints it.
+- ``make ci-checks-bad`` copies the report of the function run with the mutant check set to open
+  and its one item an error under a ``tool:`` row: the list of open checks must then be
+  ``mutants``, and the same report must fail as the second run's. It fails as it must.
 - Every sign-off run takes 8 cores (``-j 8``, ``SIGNOFF_JOBS`` in the Makefile) instead of all the
   machine's cores, so that runs repeat alike.
 
