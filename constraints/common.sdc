@@ -21,8 +21,8 @@ set_load 10 [get_ports drain_ready]
 
 # The APB handshake is the only crossing. Request, acknowledge and the words they qualify are
 # bounded to one core period, so that a held word is settled before its synchronized strobe is used.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Hold between the two clocks has no meaning, because the receiving synchronizer resolves any overlap.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

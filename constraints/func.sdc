@@ -1,7 +1,10 @@
 # Functional mode
 
 # Clocks
-create_clock -name core_clk -period 937.5 [get_ports core_clk]
+# Release 1.0 runs core_clk at 937.5 ps. The 1.2 GHz speed grade sets CORE_CLOCK_PERIOD (ps) to its own
+# period, and the crossings' bounds follow it.
+set core_period [expr {[info exists ::env(CORE_CLOCK_PERIOD)] ? $::env(CORE_CLOCK_PERIOD) : 937.5}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 source [file join [file dirname [info script]] common.sdc]
@@ -41,14 +44,14 @@ set_input_delay 0 {*}$apb_edge [get_ports apb_rst_n]
 
 # The reset pins are asynchronous and reach only the first stage of their two-flop synchronizers
 # while scan_mode is low. Their paths are bounded to one core period instead of timed to an edge.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 
 # Hold is not checked on the reset pins, because the synchronizer absorbs an arrival at any time.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # Scan ports
-# They are static in functional operation. Each gets a tenth of the core period at its chain's clock,
-# so that the chain ends are constrained.
+# They are static in functional operation. Each gets 94 ps, a tenth of release 1.0's core period, at
+# its chain's clock, so that the chain ends are constrained.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -max 94 {*}$core_edge $core_scan_inputs

@@ -1,6 +1,8 @@
 # Scan shift mode
 
 # Clocks
+# The crossings keep the functional core period as their bound, as in func.sdc.
+set core_period [expr {[info exists ::env(CORE_CLOCK_PERIOD)] ? $::env(CORE_CLOCK_PERIOD) : 937.5}]
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
