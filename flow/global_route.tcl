@@ -87,6 +87,18 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
+
+# The incremental route reroutes the changed nets in a few passes only. Where that leaves overflow,
+# the whole layout is routed again in the first route's rounds, which cleared the same area before
+# the repair. The old overflow markers go first, or the new report would list them again.
+if {[file exists $congestion] && [file size $congestion]} {
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete $congestion
+    global_route -congestion_iterations $::env(ROUTING_ITERATIONS) -congestion_report_file $congestion -verbose
+}
 check_overflow $congestion
 check_placement -verbose
 

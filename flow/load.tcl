@@ -56,6 +56,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Fanout limit of the repairs, where the settings give one
+if {[info exists ::env(REPAIR_MAX_FANOUT)]} {
+    set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
+
 set block [ord::get_db_block]
 
 # Layer and inner edge of a macro's signal pins, in the macro's own coordinates, for a macro whose

@@ -23,6 +23,7 @@ export SIGNOFF_SDC_DIR = /opt/signoff
 # Synthesis
 # Flops are limited to DFFHQN, whose scan twin is SDFH. Clock gates come only from the RTL's wrapper.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF*
+SYNTH_LIB_FILES = $(LIB_FILES)
 synth_vars = LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SDC_FILE
 
 # Floorplan
