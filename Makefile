@@ -16,6 +16,15 @@ space := $(empty) $(empty)
 comma := ,
 
 include flow/settings.mk
+
+# Release 1.2, the 1.2 GHz speed grade, is made by this file run once more with GRADE=1200. Its
+# settings come after the flow's and put every result under build/1200.
+LEVEL = $(DESIGN_TOP)
+GRADE_MAKE = $(MAKE) GRADE=1200
+ifneq ($(GRADE),)
+include flow/settings_$(GRADE).mk
+endif
+
 include tools/tools.mk
 include scripts/checks.mk
 
@@ -23,7 +32,11 @@ export DESIGN_TOP
 
 .PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci ci-checks-bad signoff \
 	readme-picture tool-versions FORCE
-all: gds picture views eco-gds eco-views
+ifeq ($(GRADE),)
+all: gds picture views eco-gds eco-views grade
+else
+all: gds picture views design
+endif
 
 # A stage is redone only when the content of its inputs or settings changes. Each target depends on a
 # hash file that is rewritten only when the hash differs, and make then compares dates as usual.
@@ -40,7 +53,7 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.hash: FORCE
-	$(call update_hash,$@,$(SYNTH_INPUTS),$(synth_vars))
+	$(call update_hash,$@,$(SYNTH_INPUTS),$(synth_vars) $(GRADE_VARS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	$(synthesize) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
@@ -67,7 +80,7 @@ finish_input = $(FLOW_DIR)/eco.odb
 
 define stage_rules
 $(FLOW_DIR)/$(1).hash: $$($(1)_input) FORCE
-	$$(call update_hash,$$@,$$($(1)_input) flow/$(1).tcl $$($(1)_files) $(STAGE_COMMON),$$($(1)_vars))
+	$$(call update_hash,$$@,$$($(1)_input) flow/$(1).tcl $$($(1)_files) $(STAGE_COMMON),$$($(1)_vars) $$(GRADE_VARS))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -161,7 +174,9 @@ readme-picture: eco-picture
 	convert $(ECO_PICTURE) -resize 1000x -colors 64 $(README_PICTURE)
 
 include scripts/views.mk
+ifeq ($(GRADE),)
 include eco/eco.mk
+endif
 
 # Floorplan and scan check, on the last placed DEF
 CHECK_STAGE ?= detail_place
@@ -213,9 +228,9 @@ ci-flow:
 	$(MAKE) equiv EQUIV_STAGE=scan_stitch
 
 # Sign-off
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_DIR = $(BUILD)/signoff
-CI_CHECKS = lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Cores of every sign-off run, pinned so that runs repeat alike
 SIGNOFF_JOBS ?= 8
 signoff_run = signoff run -j $(SIGNOFF_JOBS)
@@ -245,18 +260,56 @@ ci-checks-bad:
 # stitched placement.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
+ifeq ($(GRADE),)
 	$(MAKE) ci-checks-bad
 	$(MAKE) eco-ci
+endif
 	$(MAKE) ci-flow
 	$(signoff_run) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
+ifeq ($(GRADE),)
+	$(MAKE) grade-ci
+endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
 # does not make, first for release 1.0 and then for the ECO of release 1.1
 signoff: all
-	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(DESIGN_TOP)
+	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(LEVEL)
 	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef RESET_NETLIST=$(FLOW_DIR)/6_final.v
 	$(MAKE) check-floorplan CHECK_STAGE=finish
+ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
+else
+	$(MAKE) equiv EQUIV_STAGE=finish
+endif
+
+# Release 1.2
+# The grade's sources are the patched copy of release 1.1, and its design description is release
+# 1.1's with the grade's core clock.
+ifeq ($(GRADE),)
+.PHONY: grade grade-signoff grade-ci grade-own-checks grade-own-checks-bad grade-check-views grade-check-views-bad
+
+grade: eco-src
+	$(GRADE_MAKE) all
+
+grade-signoff: eco-src
+	$(GRADE_MAKE) signoff
+
+grade-ci: eco-src
+	$(GRADE_MAKE) ci
+
+grade-own-checks grade-own-checks-bad grade-check-views grade-check-views-bad: grade-%: eco-src
+	$(GRADE_MAKE) $*
+else
+.PHONY: design
+
+design: $(BUILD)/design.json
+
+$(BUILD)/design.json: $(GRADE_SOURCES)/design.json eco/relocate_design.py
+	@mkdir -p $(BUILD)
+	python3 eco/relocate_design.py $(GRADE_SOURCES)/design.json $(GRADE_SOURCES) \
+		--clock core_clk=$(CORE_CLOCK_PERIOD_NS) > $@
+endif
 
 tool-versions:
 	$(tool_versions)

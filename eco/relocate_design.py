@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 """Prints a design description whose source paths lie under a copy of the project."""
 
+import argparse
 import json
-import sys
 
 
 def main():
-    path, root = sys.argv[1], sys.argv[2].rstrip("/")
-    with open(path) as handle:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design")
+    parser.add_argument("root")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_NS",
+                        help="give a clock port another period and target, in ns")
+    args = parser.parse_args()
+    root = args.root.rstrip("/")
+    with open(args.design) as handle:
         design = json.load(handle)
 
     def moved(name):
@@ -20,8 +26,17 @@ def main():
     for key in ("spec", "model"):
         if design[key]:
             design[key] = moved(design[key])
-    json.dump(design, sys.stdout, indent=2)
-    print()
+
+    periods = dict(setting.split("=", 1) for setting in args.clock)
+    for clock in design["clocks"]:
+        if clock["port"] in periods:
+            period = float(periods.pop(clock["port"]))
+            clock["period_ns"] = period
+            clock["target_ns"] = period
+    if periods:
+        parser.error(f"no clock port named {', '.join(periods)}")
+
+    print(json.dumps(design, indent=2))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,81 @@
+# Release 1.2: the 1.2 GHz speed grade of release 1.1, laid out anew in release 1.0's footprint
+include = "signoff/drq_1200.limits.toml"
+design = "build/1200/design.json"
+
+[files]
+synth = "build/1200/synth/drq.v"
+def = "build/1200/flow/6_final.def"
+gds = "build/1200/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_CLOCK_PERIOD = "833.3" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_CLOCK_PERIOD = "833.3" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# Reset pins in functional mode: asynchronous, bounded by their crossing entry below
+[[timing.port]]
+name = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# Scan ports in functional mode: static while scan_en is low and unobserved, but each gets release
+# 1.0's budget of 94 ps at its chain's clock, so that no endpoint is left open once the chains are
+# stitched
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.094]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.094]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_responder.ack"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.sampled"]
+reason = "the responder takes its reset from the APB domain's synchronized reset, synchronized again into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.staging"]
+reason = "held stable while the request is high, and captured only on the cycle the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_responder.ack_error", "u_responder.ack_rdata"]
+reason = "held stable while the acknowledge is high, and sampled only after the synchronized acknowledge rises"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
