@@ -528,7 +528,8 @@ band has one branch, which feeds the band's north rows (the drain input register
 and its south half (the loop logic and the macros). The macro clock pins hang on the register tree.
 The drain input registers along the whole north edge must all see the clock within 5% of the period
 (47 ps) of their mean arrival, because the array launches every lane on the same edge. The
-balanced split makes that skew small by construction, and the tree builder is given the same bound.
+balanced split makes that skew small by construction, and the tree builder is given a tighter bound
+of 30 ps.
 ``apb_clk`` has a small tree of its own at the west end of band 0.
 
 Routing
@@ -583,6 +584,154 @@ are placed, repaired and legalized, only the nets whose pins changed are routed 
 release 1.0's finish stage fills and writes the final files. The ECO has its own sign-off
 configuration with the block's limits, release 1.0's final layout as its frozen start, and the
 goals of no moved cell and at most twice the patch's cells added.
+
+Speed grade at 1.2 GHz (release 1.2)
+------------------------------------
+
+Chips whose memory controller runs LPDDR5X-9600 need the slice with ``core_clk`` at 1.2 GHz, the
+controller's command clock. Release 1.2 is that speed grade. It carries release 1.1's function bit
+for bit, with release 1.1's testbench, and drops into release 1.1's place in the chip floorplan. Its
+sign-off level is ``drq_1200``, with its own limits.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the ``core_clk`` period changes. The constraints use 833.3 ps, a hair under the clock's 833.33
+ps, because the limits allow at most 0.8333 ns. The crossings' maximum delays follow the period,
+since they bound a held word to one core period. Everything else stays as in release 1.1:
+
+- ``apb_clk`` at 10 ns, scan shift at 10 ns, the modes ``func`` and ``shift``
+- the 28 ps setup and 8 ps hold uncertainty, which belong to the clock source and do not scale
+- every port budget, in picoseconds (see below)
+- the outline (323.136 x 64.800 um), the pins, the pin order and the M9 supply straps, all held
+  against release 1.0's final layout by the sign-off's frozen check
+- the latency of exactly nine cycles and the throughput of one row per cycle
+
+The block is laid out anew by the flow's own stages. Synthesis, placement, the macro positions
+inside their bands, the clock tree and the cell choice are redone for the new period. Releases 1.0
+and 1.1 keep their layouts and still rebuild from the same checkout.
+
+Port budgets
+~~~~~~~~~~~~
+
+The array's last flops, the wire across the edge and the writeback buffer's flops stay where they
+were, so their share of each port path does not shrink with the period. The port delays therefore
+stay in picoseconds, and the block's own share of every port path shrinks by the full 104.2 ps. The
+table takes release 1.1's worst port slacks at SS from its routed block (integration notes, section
+Views) and moves them by that amount.
+
+=================  ==============  =================  ===================
+Ports              Budget          Slack at 937.5 ps  Expected at 833.3 ps
+=================  ==============  =================  ===================
+``drain_*`` in     330 ps input    +325.8 ps          +221.6 ps
+``drain_ready``    420 ps output   +350.0 ps          +245.8 ps
+``wb_data`` out    420 ps output   +254.0 ps          +149.8 ps
+``wb_valid``       420 ps output   +254.3 ps          +150.1 ps
+``wb_ready``       470 ps input    +93.6 ps           -10.6 ps
+=================  ==============  =================  ===================
+
+Only ``wb_ready`` goes negative. In release 1.1 it reaches the enables of the output register, the
+skid register and the BLOCKS counter, about 170 flops, through a buffer tree, and its worst capture
+register was clocked 42 ps before the mean arrival of the port registers that the budget counts
+from. Timed at 833.3 ps with the flow's own extraction, release 1.1's layout misses by 13.8 ps at
+``blocks_sent[10]`` (the 3.2 ps beyond the table's -10.6 ps lie between that extraction and the
+read-back's). The fix belongs at that cause. A capture register clocked d ps later gains d ps, so the
+path closes only when the capture registers of ``wb_ready`` are at most 42 - 13.8 = 28.2 ps early,
+and the grade aims at 20 ps or less, before any repair of the path itself. The sign-off's own bound
+on port registers (5% of the period from their mean arrival, 41.7 ps at 833.3 ps) is not enough on
+its own. The flow's clock tree report gives the spread of the writeback port registers at both
+corners.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+Every path with less than 104.2 ps of slack in release 1.1 fails at 833.3 ps. Release 1.1's routed
+layout, timed at SS with its own extracted parasitics and the new period, has 383 such endpoints:
+
+============================================  =========  ===========
+Endpoints                                     Count      Worst (ps)
+============================================  =========  ===========
+Product halves at S5 (multiply)               272        -54.1
+Loop sums at S3, all eight lanes              36         -50.4
+Biased sums at S4                             29
+Full product at S6                            28
+Shifted value at S7                           8
+BLOCKS counter (from ``wb_ready``)            8          -13.8
+Others (skid valid, one transposer byte)      2
+============================================  =========  ===========
+
+The loop groups come to -10.4 ps (lane 3) to -50.4 ps (lane 6). The worst path needs about 6% less
+delay, and SLVT cells are about 15% faster than LVT at SS, so a Vt change on the critical cells
+alone can close it.
+
+Utilization
+~~~~~~~~~~~
+
+The starting utilization stays at 53% (the own check allows 53 +/- 1%) in the fixed core of 19,282
+um2, which holds 3,803 um2 of macros. The synthesized cells must therefore lie between 6,224 and
+6,609 um2, within 3% of release 1.0's 6,416 um2. A full synthesis for speed near 800 ps takes about
+a fifth more area on ASAP7 and would land near 60%, so synthesis at the new period is used only as
+far as that window allows. Most of the speed has to come after the floorplan, from Vt changes,
+sizing and buffering. Routed utilization was 60.4% in release 1.0 and will rise, so congestion is
+judged at global route in every run.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The specification's macro power of 2.0 mW per accumulator macro and 0.4 mW for the parameter macro
+belongs to the 1.0667 GHz clock. The grade scales it with the clock to 2.25 mW and 0.45 mW, 18.45 mW
+in all. With the dynamic power of the logic and of the macros' Liberty models scaled the same way,
+release 1.1's 90.47 mW becomes about 101.6 mW:
+
+==========================================  ===========  ===============
+Part                                        Release 1.1  At 1.2 GHz
+==========================================  ===========  ===============
+Block logic, dynamic                        22.84 mW     25.70 mW
+Leakage, all LVT                            1.22 mW      1.22 mW
+SRAM macros, from their Liberty models      50.01 mW     56.26 mW
+SRAM macros, the specification's addition   16.40 mW     18.45 mW
+Whole block                                 90.47 mW     101.63 mW
+==========================================  ===========  ===============
+
+SLVT cells leak several times more than LVT cells, so each thousand SLVT cells adds a few tenths of a
+milliwatt. The drop scales with the current, from 2.23% to about 2.5% on ``VDD``, within the 3%
+limit. As in release 1.1 the figure is pessimistic, because the macros carry both their Liberty
+power and the specification's.
+
+Hold
+~~~~
+
+Hold keeps the 8 ps uncertainty, and release 1.1 had 9.2 ps of hold slack at FF. Faster cells and a
+new clock tree move every hold path, so hold is repaired at both corners at every stage, with
+release 1.0's margins (5 ps at the tree and at global route, 2 ps on the routed layout) and its
+hold delay cells.
+
+Levers, in order
+~~~~~~~~~~~~~~~~
+
+Each lever is judged at placement or global route from the worst paths, the loop groups and the
+congestion map, before detailed routing:
+
+1. Synthesis at 833.3 ps, as far as the utilization window allows.
+2. SLVT cells on the paths that need them, within 35% of the cells. Synthesis maps to LVT alone, and
+   the layout's timing repair may change a cell to SLVT.
+3. Sizing and buffering by the same repair.
+4. The loop logic placed at its macro pins.
+5. Clock skew scheduling, only with a written plan and with hold checked at SS and FF.
+6. An RTL change, last, with a report of the paths that no physical fix closed as its reason. It may
+   only move logic between stages, because the latency must stay at exactly nine cycles.
+
+Logic that uses a parameter field cannot move to a stage ahead of the one at which the field reaches
+the active set (the bias at S3, and the scale, shift, zero point and ``relu`` at S4), because the
+first row of a new group would then use the old group's field. Moving it earlier would mean
+deriving the fetch schedule again and giving up its spare cycle. Moving logic later, up to S8, is
+free.
+
+``wb_ready`` is handled at its cause, as above, whichever lever closes the other paths.
+
+The clock tree keeps its skew bound of 30 ps. The sign-off holds the port registers within 5% of the
+period from their mean arrival on ASAP7, which is 41.7 ps at 833.3 ps, and 30 ps lies inside it
+whichever way the rule is read.
 
 Module list
 -----------
