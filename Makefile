@@ -64,7 +64,7 @@ STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_
 STAGE_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
 
 floorplan_input = $(SYNTH_NETLIST)
-floorplan_files = $(NORTH_PIN_ORDER)
+floorplan_files += $(NORTH_PIN_ORDER)
 tapcell_input = $(FLOW_DIR)/floorplan.odb
 pdn_input = $(FLOW_DIR)/tapcell.odb
 scan_swap_input = $(FLOW_DIR)/pdn.odb
@@ -274,8 +274,7 @@ endif
 # does not make, first for release 1.0 and then for the ECO of release 1.1
 signoff: all
 	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(LEVEL)
-	$(MAKE) own-checks CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef RESET_NETLIST=$(FLOW_DIR)/6_final.v
-	$(MAKE) check-floorplan CHECK_STAGE=finish
+	$(MAKE) final-checks
 ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
@@ -283,22 +282,38 @@ else
 	$(MAKE) equiv EQUIV_STAGE=finish
 endif
 
-# Release 1.2
-# The grade's sources are the patched copy of release 1.1, and its design description is release
-# 1.1's with the grade's core clock.
-ifeq ($(GRADE),)
-.PHONY: grade grade-signoff grade-ci grade-own-checks grade-own-checks-bad grade-check-views grade-check-views-bad
+# Own checks of the final layout, and their bad inputs
+FINAL_CHECKS = CHECKS_STAGE=6_final CHECKS_SPEF=$(FLOW_DIR)/finish.spef RESET_NETLIST=$(FLOW_DIR)/6_final.v
 
-grade: eco-src
+.PHONY: final-checks final-checks-bad
+
+final-checks: $(FLOW_DIR)/finish.odb
+	$(MAKE) own-checks $(FINAL_CHECKS)
+	$(MAKE) check-floorplan CHECK_STAGE=finish
+
+final-checks-bad: $(FLOW_DIR)/finish.odb
+	$(MAKE) own-checks-bad $(FINAL_CHECKS)
+	$(MAKE) check-floorplan-bad CHECK_STAGE=finish
+
+# Release 1.2
+# The grade's sources are the patched copy of release 1.1, its design description is release 1.1's
+# with the grade's core clock, and its west pins come from release 1.0's floorplan.
+ifeq ($(GRADE),)
+.PHONY: grade grade-signoff grade-ci
+
+GRADE_START = eco-src $(FLOW_DIR)/floorplan.odb
+
+grade: $(GRADE_START)
 	$(GRADE_MAKE) all
 
-grade-signoff: eco-src
+grade-signoff: $(GRADE_START)
 	$(GRADE_MAKE) signoff
 
-grade-ci: eco-src
+grade-ci: $(GRADE_START)
 	$(GRADE_MAKE) ci
 
-grade-own-checks grade-own-checks-bad grade-check-views grade-check-views-bad: grade-%: eco-src
+# Any other target of the grade, such as grade-final-checks or grade-check-views
+grade-%: $(GRADE_START)
 	$(GRADE_MAKE) $*
 else
 .PHONY: design

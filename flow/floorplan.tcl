@@ -169,8 +169,34 @@ foreach port [$block getBTerms] {
         lappend west_pins [$port getName]
     }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:*
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+if {![info exists ::env(PIN_PLACEMENT_DEF)]} {
+    set_io_pin_constraint -pin_names $west_pins -region left:*
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+} else {
+    # A later grade of the block takes its west pins from release 1.0's floorplan, because the pin
+    # placer follows the netlist and the chip's floorplan keeps release 1.0's pins.
+    set file [open $::env(PIN_PLACEMENT_DEF)]
+    set text [read $file]
+    close $file
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+    if {$def_units != [$block getDefUnits]} {
+        error "$::env(PIN_PLACEMENT_DEF) has $def_units units a micron, the design [$block getDefUnits]"
+    }
+    set pin_pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set copied 0
+    foreach {entry name layer left bottom right top x y} [regexp -all -inline -- $pin_pattern $text] {
+        if {$name ni $west_pins} continue
+        set pin [odb::dbBPin_create [$block findBTerm $name]]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+            [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != [llength $west_pins]} {
+        error "$::env(PIN_PLACEMENT_DEF) places $copied of the [llength $west_pins] west pins"
+    }
+    puts "West pins: $copied placed as in $::env(PIN_PLACEMENT_DEF)"
+}
 
 check_pins_placed
 

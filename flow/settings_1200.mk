@@ -32,8 +32,14 @@ LIB_FILES += \
 ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 GDS_FILES += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# Floorplan
+# The pin placer follows the netlist, so the west pins come from release 1.0's floorplan, as the
+# drop-in footprint needs. The other pins follow the pin order file as in release 1.0.
+export PIN_PLACEMENT_DEF = build/flow/floorplan.def
+floorplan_files += $(PIN_PLACEMENT_DEF)
+
 # Synthesis and every layout stage of the grade are redone when one of these changes.
-GRADE_VARS = CORE_CLOCK_PERIOD SYNTH_LIB_FILES LIB_FILES ADDITIONAL_LEFS REPAIR_MAX_FANOUT
+GRADE_VARS = CORE_CLOCK_PERIOD SYNTH_LIB_FILES LIB_FILES ADDITIONAL_LEFS REPAIR_MAX_FANOUT PIN_PLACEMENT_DEF
 
 # Repair
 # The scan enable tree must keep to SCAN_ENABLE_MAX_FANOUT loads on each net, the next level's buffers
