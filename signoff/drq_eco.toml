@@ -95,6 +95,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Cases of the independent review of the relu change (design review, section Release 1.1: ReLU).
+# The locked bench cannot change, so they stand in a bench of their own.
+[[extra_bench]]
+top = "drq_relu_cases_tb"
+files = ["build/eco/src/tb/drq_model.sv", "tests/bench/drq_relu_cases_tb.sv"]
+plusargs = ["+test=arithmetic", "+test=switch", "+test=resets"]
+
 [power]
 workload = "test=workload"
 
