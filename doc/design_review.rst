@@ -174,10 +174,16 @@ Release 1.1: ReLU
 -----------------
 
 The ``relu`` bit of release 1.1 was reviewed as a change to the plan and the interface, with the
-cases below worked through the requantizer step by step. No reviewer without a part in the change
-was available, so this review was made by the team that wrote the change, and the independent review
-of the change stands open. The status column gives the bench runs of the patched design and the
-sign-off of the ECO layout that the README names.
+cases below worked through the requantizer step by step. Cases E1 to E7 come from the team that
+wrote the change. Cases V1 to V3 come from a later review by a reviewer who had no part in the
+change or in release 1.2, and who worked from the requirements, the plan, the interface's ReLU
+section and the change itself. That review found no fault in the RTL, the reference model or the
+design description of the change, only the three gaps in its testbench below. The locked testbench
+cannot change, so their cases stand in a second bench of the same top
+(``tests/bench/drq_relu_cases_tb.sv``, runs ``arithmetic``, ``switch`` and ``resets``), which the
+sign-off runs for release 1.1 and for release 1.2. Against release 1.0's RTL all three runs fail.
+The status column gives the bench runs of the patched design and the sign-off of the ECO layout that
+the README names.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +254,145 @@ sign-off of the ECO layout that the README names.
      - None needed. A mutant of this kind survives and is listed.
      - sign-off mutants of the ECO configuration
      - see the README
+   * - V1
+     - A write to the parameter words of the held group, while its rows stream, must reach the rows
+       taken after ``apb_pready``. A sequencer that kept the held group after an APB write would use
+       the old active set, and all eleven runs of the locked bench pass it, because their writes to
+       a held group come between tiles that change group or after the traffic has ended.
+     - moderate
+     - A bench case rewrites ``relu`` of the held group and of the pending group under traffic.
+       Release 1.1's RTL clears the held group on any APB write, as the plan says.
+     - ``tests/bench/drq_relu_cases_tb.sv`` run ``switch`` (fails on that fault at cycle 3363)
+     - passes
+   * - V2
+     - The ``relu`` run switches groups in a fixed pattern, so the row four cycles behind any row
+       has the same group. A flag read from the active set at S8, instead of travelling with the
+       row, fails only on the last three of 96 rows of that run's last section.
+     - minor
+     - Switches between groups that differ only in ``relu`` at 1 to 7 beats apart, with bubbles,
+       first splits and irregular runs of rows.
+     - run ``switch`` (fails on that fault at cycle 1712)
+     - passes
+   * - V3
+     - The corner cases of the flag are reached only by random sums. With ``relu`` set, a sign
+       taken from bit 9 of the rounded value turns q = 512 into the zero point, and a floor
+       rectified before rounding turns -0.25 at shift 2 with zero point 5 into 6 instead of 5.
+       Both pass the worked examples of the ``relu`` run.
+     - minor
+     - 24 hand-computed corners with ``relu`` set and clear, checked against the reference model,
+       and a read-back of the words.
+     - run ``arithmetic`` (fails on both faults)
+     - passes
+
+Release 1.2: speed grade at 1.2 GHz
+-----------------------------------
+
+The grade's plan (DRQ slice plan, section Speed grade at 1.2 GHz) was reviewed twice before its
+layout. Cases G1 to G5 come from the review that went with the grade's specification. Cases P1 to
+P6 come from a reviewer who had no part in the grade, given the requirements and the plan alone, who
+worked the grade's budgets through at 833.3 ps. The plan was then fixed. The status column gives the
+run of the grade that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - The core is 19,282 um2 with 3,803 um2 of macros, so 53 +/- 1% leaves the synthesized cells
+       6,224 to 6,609 um2. A full synthesis for speed near 800 ps takes about a fifth more area
+       on ASAP7 and lands near 60%, and listing the target as missed above 54% would have relaxed
+       it.
+     - serious
+     - The target stands. Synthesis at the new period is used only as far as the window allows,
+       and the speed comes mainly from SLVT cells, sizing and buffering after the floorplan.
+     - own check ``check-utilization`` on the grade's floorplan, congestion at global route in
+       every run record
+     - passes
+   * - G2
+     - The drop-in footprint was held only by the project's own configuration, so a narrower die,
+       two swapped lanes in the pin order or moved M9 straps passed every locked limit.
+     - serious
+     - The grade's locked limits carry ``[frozen]`` with release 1.0's final layout as the start,
+       keeping outline, pins and pin order, and the M9 layer. The pin placer follows the netlist,
+       so the grade takes its west pins from release 1.0's floorplan.
+     - sign-off frozen check of ``drq_1200``
+     - passes
+   * - G3
+     - The locked goal allowed ten cycles of latency, so a tenth stage would pass while the
+       integration notes promise nine and the core's scoreboard counts them.
+     - medium
+     - The grade's goal is exactly nine cycles, and an RTL change may only move logic between
+       stages.
+     - ``test=workload`` (``latency_cycles``), sign-off goals
+     - passes
+   * - G4
+     - The macro power differs from the specification's 2.0 mW and 0.4 mW.
+     - minor
+     - Not taken. Those figures belong to the 1.0667 GHz clock, and the grade scales them with the
+       clock to 2.25 mW and 0.45 mW, on the safe side (about +2 mW and +0.05% of drop).
+     - sign-off ir
+     - passes
+   * - G5
+     - The clock's period is 833.33 ps, and an SDC written from 1.2 GHz exceeds the locked 0.8333
+       ns by 0.03 ps.
+     - minor
+     - The constraints use 833.3 ps.
+     - sign-off sdc check
+     - passes
+   * - P1
+     - The plan tied the ``wb_ready`` fix to the sign-off's port-register bound. Release 1.1's
+       capture register was 42 ps early and the path missed by 13.8 ps at 833.3 ps, so a register
+       brought just inside 41.7 ps gains 0.3 ps and still misses by 13.5 ps. The path closes only
+       with the capture registers at most 28.2 ps early.
+     - serious
+     - The plan aims at 20 ps or less, and the clock tree report gives the spread of the writeback
+       port registers at both corners.
+     - flow clock tree and final reports (writeback registers), sign-off slack and clocks
+     - passes
+   * - P2
+     - The plan gave the tree builder the 47 ps bound of 937.5 ps. A drain input register 44 ps
+       from the mean would pass that and fail the sign-off's 41.7 ps at 833.3 ps.
+     - medium
+     - The plan now gives the builder's real bound of 30 ps, inside 41.7 ps whichever way the rule
+       is read.
+     - sign-off clocks
+     - passes
+   * - P3
+     - Moving every full-cycle slack by 104.2 ps turns ``wb_ready``'s +93.6 ps into -10.6 ps, but
+       the plan's timing of release 1.1 at 833.3 ps gave -13.8 ps.
+     - minor
+     - The two come from different extractions (the view read-back's and the flow's), and the
+       plan says so. P1's target is taken from the worse figure.
+     - plan, section Port budgets
+     - not a test
+   * - P4
+     - Moving part of the multiply from S4 into S3 needs the scale when the row enters S3, but the
+       active set loads it only at S4, so the first row of a new group would use the old scale (a
+       result wrong by a factor of two for scales 0x0100 and 0x0200).
+     - medium
+     - The plan says that logic using a parameter field cannot move ahead of the stage at which
+       the field reaches the active set. No RTL change was needed for the grade.
+     - ``test=groups`` if an RTL change is ever made
+     - not needed
+   * - P5
+     - The scan order puts a chain's two westernmost leaves first and last, so the link from the
+       first leaf to the next one need not launch after it captures.
+     - minor
+     - None needed in the plan. Hold is repaired in shift mode at both corners, and the order is
+       kept.
+     - sign-off slack in ``shift`` at FF, own check ``check-scan-shift``
+     - passes
+   * - P6
+     - Release 1.1's function adds 48 core flops, so the chains cannot hold 1,225 or 1,226 flops
+       each as the plan gives for release 1.0.
+     - minor
+     - The flow deals the grade's flops out to the chains in equal shares from its own netlist,
+       and the floorplan check holds them to one flop of each other.
+     - own checks ``check-scan-shift`` and ``check-floorplan`` on the grade
+     - passes

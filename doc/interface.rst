@@ -7,7 +7,8 @@ split and writes the results back column by column, in blocks of eight rows. Thi
 what can be seen at the ports and through the APB registers. The testbench is written from it, and
 the internal structure is described in the DRQ slice plan. The page describes release 1.1, and the
 one thing that it adds to release 1.0, the ``relu`` bit of the requantizer, is marked where it
-appears.
+appears. Release 1.2, the 1.2 GHz speed grade, behaves exactly as release 1.1 at every port and
+register, cycle for cycle, with ``core_clk`` at 833.3 ps. Only the timing of its ports differs.
 
 Parameters
 ----------
@@ -29,7 +30,7 @@ All inputs are sampled and all outputs change at the rising edge of the clock gi
 ===============  =============  ===  ==========  ====================================================
 Port             Width          Dir  Clock       Meaning
 ===============  =============  ===  ==========  ====================================================
-``core_clk``     1              in               Data path clock, 937.5 ps period
+``core_clk``     1              in               Data path clock, 937.5 ps period (833.3 ps in release 1.2)
 ``apb_clk``      1              in               APB clock, 10 ns period, asynchronous to ``core_clk``
 ``core_rst_n``   1              in   async       Core domain reset, active low
 ``apb_rst_n``    1              in   async       APB domain reset, active low
