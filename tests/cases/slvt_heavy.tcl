@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Copy of a placed DEF with two logic cells in five turned into SLVT cells, 40% against a limit of 35%
+# Copy of a placed DEF with two logic cells in five SLVT cells and the rest LVT, 40% against a limit of 35%
 
 lassign $argv source target
 set file [open $source]
@@ -10,18 +10,20 @@ set index 0
 set swapped 0
 set lines {}
 foreach line [split $text "\n"] {
-    if {[regexp {^(\s*-\s+\S+\s+)(\S+)_ASAP7_75t_L(\s.*)$} $line -> head cell tail]
+    if {[regexp {^(\s*-\s+\S+\s+)(\S+)_ASAP7_75t_S?L(\s.*)$} $line -> head cell tail]
         && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
         if {$index % 5 < 2} {
             set line "${head}${cell}_ASAP7_75t_SL${tail}"
             incr swapped
+        } else {
+            set line "${head}${cell}_ASAP7_75t_L${tail}"
         }
         incr index
     }
     lappend lines $line
 }
 if {!$swapped} {
-    puts stderr "$source: no LVT cells to swap"
+    puts stderr "$source: no logic cells to swap"
     exit 1
 }
 
