@@ -38,6 +38,10 @@ GDS_FILES += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export PIN_PLACEMENT_DEF = build/flow/floorplan.def
 floorplan_files += $(PIN_PLACEMENT_DEF)
 
+# Views
+# The abstract keeps release 1.1's size and pins.
+FOOTPRINT_LEF = build/eco/views/drq.lef
+
 # Synthesis and every layout stage of the grade are redone when one of these changes.
 GRADE_VARS = CORE_CLOCK_PERIOD SYNTH_LIB_FILES LIB_FILES ADDITIONAL_LEFS REPAIR_MAX_FANOUT PIN_PLACEMENT_DEF
 

@@ -211,9 +211,10 @@ def main():
     parser.add_argument("--north-pins", required=True, help="pin order file of the flow")
     parser.add_argument("--handoff-north-pins", help="copy of the pin order file among the views")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--reference-lef", help="abstract of the release that this one replaces, whose size and pins it must keep")
     args = parser.parse_args()
 
-    for path in (args.lef, args.def_file, args.gds, args.tech, args.north_pins):
+    for path in filter(None, (args.lef, args.def_file, args.gds, args.tech, args.north_pins, args.reference_lef)):
         try:
             open(path).close()
         except OSError as error:
@@ -292,6 +293,20 @@ def main():
         elif not (pin.region() ^ strap).is_empty():
             failures.append(f"{name} pins of the LEF differ from the DEF's {SUPPLY_LAYER} straps")
         print(f"{name}: {len(pin.shapes)} LEF pin shapes, {strap.merged().count()} DEF straps on {SUPPLY_LAYER}")
+
+    # Footprint of the release that this abstract replaces
+    if args.reference_lef:
+        reference = read_lef(args.reference_lef, args.top, units)
+        if reference.size != macro.size:
+            failures.append(f"the LEF size differs from that of {args.reference_lef}")
+        for name in sorted(set(reference.pins) | set(macro.pins)):
+            old, new = reference.pins.get(name), macro.pins.get(name)
+            if old is None or new is None:
+                failures.append(f"pin {name} is in only one of {args.lef} and {args.reference_lef}")
+            elif (old.layers(), old.direction, old.use) != (new.layers(), new.direction, new.use) or \
+                    not (old.region() ^ new.region()).is_empty():
+                failures.append(f"pin {name} differs from that of {args.reference_lef}")
+        print(f"Footprint: size and {len(reference.pins)} pins compared with {args.reference_lef}")
 
     # GDS
     layout = db.Layout()

@@ -8,8 +8,11 @@ CHECKED_VIEWS ?= $(VIEWS_DIR)
 VIEWS_LEF = $(CHECKED_VIEWS)/$(DESIGN_TOP).lef
 
 check_views = $(openroad_check) scripts/check_views.tcl
+# A grade that replaces an earlier release in the chip floorplan keeps that release's size and pins
+# (FOOTPRINT_LEF).
 check_abstract = timeout $(CHECK_SECONDS) $(PYTHON_EXE) scripts/check_abstract.py --def $(VIEWS_DEF) \
-	--gds $(CHECKED_VIEWS)/$(DESIGN_TOP).gds --tech $(KLAYOUT_TECH_FILE) --north-pins $(NORTH_PIN_ORDER) --top $(DESIGN_TOP)
+	--gds $(CHECKED_VIEWS)/$(DESIGN_TOP).gds --tech $(KLAYOUT_TECH_FILE) --north-pins $(NORTH_PIN_ORDER) --top $(DESIGN_TOP) \
+	$(if $(FOOTPRINT_LEF),--reference-lef $(FOOTPRINT_LEF))
 
 # The target names take the Makefile's corners, so the file is included after they are set.
 ifeq ($(VIEW_CORNERS),)
@@ -61,3 +64,10 @@ check-views-bad: views-block-slow
 	! $(check_abstract) --lef $(VIEWS_CHECK_DIR)/bad/$(DESIGN_TOP).lef > $(VIEWS_CHECK_DIR)/bad/abstract.log 2>&1
 	@grep '^FAIL' $(VIEWS_CHECK_DIR)/bad/abstract.log
 	$(call expect_failure,$(VIEWS_CHECK_DIR)/bad/abstract.log,'^FAIL: DEF pin wb_valid has no LEF pin',Abstract check)
+ifneq ($(FOOTPRINT_LEF),)
+	$(PYTHON_EXE) $(CASES_DIR)/views_pin_removed.py $(FOOTPRINT_LEF) $(VIEWS_CHECK_DIR)/bad/footprint.lef wb_valid
+	! $(check_abstract:$(FOOTPRINT_LEF)=$(VIEWS_CHECK_DIR)/bad/footprint.lef) --lef $(VIEWS_LEF) \
+		> $(VIEWS_CHECK_DIR)/bad/footprint.log 2>&1
+	@grep '^FAIL' $(VIEWS_CHECK_DIR)/bad/footprint.log
+	$(call expect_failure,$(VIEWS_CHECK_DIR)/bad/footprint.log,'pin wb_valid is in only one of',Footprint check)
+endif
