@@ -137,7 +137,9 @@ link_design drq_wrapper
 # The clocks are propagated, although the wrapper has no tree. With ideal clocks the timer takes the
 # block's own tree out of its arcs (macro clock tree delay), as if its registers were clocked at the port.
 # No derate is set, because the model's arcs are to carry the block's own.
-create_clock -name core_clk -period 937.5 [get_ports core_clk]
+# The core period follows the speed grade, as in the constraints.
+set core_period [expr {[info exists ::env(CORE_CLOCK_PERIOD)] ? $::env(CORE_CLOCK_PERIOD) : 937.5}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 28 [all_clocks]
