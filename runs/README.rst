@@ -147,3 +147,39 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,612 (7,809 cells, 3,803 macros)
+   * - Release 1.2, run 1: the grade's first layout, synthesis at 833.3 ps, SLVT free to repair
+     - (working tree before e1f799f)
+     - detailed route; global route overflow, then filler and scan enable faults in the finish stage
+     - +30.7 (flow)
+     - 0
+     - +9.9 (flow)
+     - 1 track on 1 edge, then 0
+     - 0 (router markers)
+     - 11,603 (flow design area at global route)
+   * - Release 1.2, trial: run 1 with LVT cells alone
+     - f788f03 (trial settings)
+     - global route
+     - +15.4 (flow)
+     - 0
+     - +7.9 (flow)
+     - 0
+     - not run
+     - 11,942 (flow design area)
+   * - Release 1.2, run 2: repairs held to a fanout of 64
+     - e1f799f
+     - sign-off, 28 pass, frozen (west pins) and record fail
+     - +34.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,563 (7,760 cells, 3,803 macros)
+   * - Release 1.2, run 3: west pins from release 1.0's floorplan
+     - f788f03
+     - sign-off, 29 pass, record open (no row yet)
+     - +33.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 11,533 (7,730 cells, 3,803 macros)
