@@ -166,12 +166,12 @@ views: $(VIEWS)
 
 $(eval $(call final_rules,$(FLOW_DIR),$(GDS_DIR),$(VIEWS_DIR)))
 
-# The README's picture, scaled down from that of the ECO layout of release 1.1
+# The README's picture, scaled down from that of release 1.2's layout
 README_PICTURE = doc/images/$(DESIGN_TOP).png
 
-readme-picture: eco-picture
+readme-picture: grade
 	@mkdir -p $(dir $(README_PICTURE))
-	convert $(ECO_PICTURE) -resize 1000x -colors 64 $(README_PICTURE)
+	convert $(BUILD)/1200/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(README_PICTURE)
 
 include scripts/views.mk
 ifeq ($(GRADE),)
@@ -319,6 +319,9 @@ else
 .PHONY: design
 
 design: $(BUILD)/design.json
+
+# The grade's function checks read its design description.
+ci: design
 
 $(BUILD)/design.json: $(GRADE_SOURCES)/design.json eco/relocate_design.py
 	@mkdir -p $(BUILD)

@@ -5,8 +5,9 @@ The DRQ slice is delivered as one flat hard macro, ``drq``, for the GEMM core's 
 them sit under each 32 x 32 array, one per eight columns, between the array on the north and the
 writeback staging buffer on the south. These notes list what the integrator needs beyond the
 ports and protocols of the DRQ slice interface. They describe release 1.1, which is release 1.0's
-routed block with one functional ECO. Figures come from the sign-off run of release 1.1 (runs/
-record *Release 1.1*) unless a line names another run.
+routed block with one functional ECO, and release 1.2, its 1.2 GHz speed grade. Figures come from the
+sign-off run of release 1.1 (runs/ record *Release 1.1*) unless a line names another run. Release
+1.2 has a section of its own.
 
 Release 1.1
 -----------
@@ -37,6 +38,71 @@ Power                          90.47 mW at the workload, as in release 1.0 (sect
 
 Software that leaves bit 29 of a field word set gets ReLU on that channel. Release 1.0 ignored the
 bit, so a driver written for it must now clear the bit wherever it wants release 1.0's results.
+
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade for chips whose memory controller runs LPDDR5X-9600. It has release
+1.1's function, cycle for cycle, with ``core_clk`` at 833.3 ps (1.2 GHz), and it drops into release
+1.1's place: the outline, the pins, the pin order and the M9 supply straps are the same, so the
+chip floorplan and its supply connection do not change. Its layout is new, from synthesis at the new
+period on. Figures in this section come from the grade's sign-off run (runs/ record *Release 1.2:
+the 1.2 GHz speed grade*, run 3).
+
+=============================  ====================================================================
+Item                           Release 1.2 against release 1.1
+=============================  ====================================================================
+Ports, pin order, outline      unchanged. ``drq.lef`` has the same size and pins as release 1.1's,
+                               which the view read-back checks, and obstructs the SLVT implant
+                               layers too. ``drq_north_pins.txt`` is the same file.
+Supply straps                  unchanged (29 ``VDD`` and 30 ``VSS`` straps on M9)
+Constraints                    ``core_clk`` at 833.3 ps, and the crossings' maximum delays with it.
+                               Every port delay and load is the same, in ps.
+Layout, netlist                new. The netlist holds SLVT cells (3.81% of the logic cells), so the
+                               chip reads the kit's SLVT cell views beside the LVT ones.
+Timing models, parasitics      new, at 833.3 ps (section Views and the table below)
+Scan chains                    eight core chains of 1,231 or 1,232 flops, chain 8 of 308
+Latency and throughput         unchanged: nine cycles and one row per cycle
+Power                          101.22 mW at the workload (below)
+=============================  ====================================================================
+
+The port registers of ``core_clk`` are clocked 269.3 ps after the edge at SS, 201.3 ps at TT and
+163.2 ps at FF on average, and lie within 9.3 ps of that mean. ``apb_clk``'s are clocked 86.9, 64.2
+and 51.3 ps after its edge. ``core_clk`` is still at most a quarter of the ``apb_clk`` period.
+
+The views were read back as those of release 1.0 are (``make grade-check-views``). Worst slack of
+each port group with the block's own budgets, in ps:
+
+=============  =====  ========  ========  ========  ========
+Ports          Check  SS block  SS view   FF block  FF view
+=============  =====  ========  ========  ========  ========
+Drain inputs   setup  226.59    227.14    347.03    348.16
+Drain inputs   hold   33.66     32.60     11.82     10.26
+drain_ready    setup  240.24    239.03    310.74    308.84
+drain_ready    hold   114.58    116.78    56.58     58.63
+wb_data        setup  193.62    192.22    285.46    283.61
+wb_data        hold   124.60    126.98    62.23     63.91
+wb_valid       setup  155.13    153.82    264.66    263.04
+wb_valid       hold   186.61    188.69    95.49     97.15
+wb_ready       setup  53.27     55.55     175.17    177.33
+wb_ready       hold   58.99     58.41     35.87     31.24
+APB inputs     setup  4293.25   4293.72   4603.56   4603.73
+APB inputs     hold   40.89     41.70     14.85     15.09
+APB outputs    setup  4667.61   4667.94   4805.71   4805.43
+APB outputs    hold   135.80    137.00    69.34     70.11
+=============  =====  ========  ========  ========  ========
+
+No port reads more than 2.3 ps better in the model than in the block. As in release 1.1, some drain
+input arcs read worse, on the safe side (up to 14.3 ps at SS on hold).
+
+The grade's power at the workload is 101.22 mW: 6.48 mW of clock, 15.43 mW of flops and 4.77 mW of
+combinational logic (26.68 mW of the block's own logic, 1.23 mW of it leakage), 56.10 mW from the
+macros' Liberty models and the grade's 18.45 mW of macro power on top (2.25 mW per accumulator
+macro and 0.45 mW for the parameter macro, the specification's figures scaled to 1.2 GHz). The
+block's own static drop is then 2.50% on ``VDD`` (17.5 mV) and 2.30% on ``VSS``, against 3%, with
+the same pessimism as in release 1.1.
+
+``make grade`` builds the grade into ``build/1200`` and its views into ``build/1200/views``.
 
 Outline
 -------
