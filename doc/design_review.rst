@@ -351,10 +351,12 @@ run of the grade that the README names.
        brought just inside 41.7 ps gains 0.3 ps and still misses by 13.5 ps. The path closes only
        with the capture registers at most 28.2 ps early.
      - serious
-     - The plan aims at 20 ps or less, and the clock tree report gives the spread of the writeback
-       port registers at both corners.
-     - flow clock tree and final reports (writeback registers), sign-off slack and clocks
-     - passes
+     - The plan gives that condition and aims at 20 ps or less. In the grade the logic from the pin
+       to the enables is 73 ps shorter than in release 1.1, so the path meets with +53.3 ps at SS
+       although its worst capture register is still 40.6 ps early. The aim was not reached, and the
+       path no longer needs it.
+     - sign-off slack and clocks, the view read-back's ``wb_ready`` row, run record of release 1.2
+     - path met, aim not reached
    * - P2
      - The plan gave the tree builder the 47 ps bound of 937.5 ps. A drain input register 44 ps
        from the mean would pass that and fail the sign-off's 41.7 ps at 833.3 ps.
