@@ -47,6 +47,11 @@ Cell area with macros       11,942 um2 (62%)             11,603 um2 (60%)
 Overflow                    none                         none
 ==========================  ===========================  ===========================
 
+Congestion was judged at global route in every run from the router's tightest area and the layout
+picture. In run 3 the tightest gcells lie at lane pair 2's bank 1 pins, (206.3, 14.8) to (208.6,
+17.1) um, at 119% of what detailed routing can fill, with 2.8% of the die above 100%; release 1.0
+had 118% and 2.1% at the same pair's bank 0 pins. The LVT-only trial had 119% and 2.6%.
+
 So synthesis at the new period closed the grade on its own, and the SLVT cells (3.81% of the logic
 cells in the end) gave about 6 ps of margin and saved 339 um2 of upsizing and buffers. Sizing and
 buffering (lever 3) came with the same repairs. The later levers (the loop logic at its macro pins,
