@@ -84,5 +84,12 @@ top = "drq_relu_cases_tb"
 files = ["build/eco/src/tb/drq_model.sv", "tests/bench/drq_relu_cases_tb.sv"]
 plusargs = ["+test=arithmetic", "+test=switch", "+test=resets"]
 
+# BLOCKS after blocks whose beats wait in the writeback skid register, which the locked bench never
+# reads there
+[[extra_bench]]
+top = "drq_blocks_tb"
+files = ["build/eco/src/tb/drq_model.sv", "tests/bench/drq_blocks_tb.sv"]
+plusargs = ["+test=skid", "+test=stalls"]
+
 [power]
 workload = "test=workload"
