@@ -257,7 +257,7 @@ ci-checks-bad:
 
 # The test command: the function checks of the sign-off on release 1.0 and on the patched copy of
 # release 1.1, the flow through placement with its own checks, and the early sign-off run on the
-# stitched placement.
+# stitched placement, then the same for release 1.2 with its lock, design and bench checks.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
 ifeq ($(GRADE),)
@@ -271,7 +271,7 @@ ifeq ($(GRADE),)
 endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
-# does not make, first for release 1.0 and then for the ECO of release 1.1
+# does not make, for release 1.0, the ECO of release 1.1 and the grade of release 1.2 in turn
 signoff: all
 	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(LEVEL)
 	$(MAKE) final-checks
@@ -299,20 +299,14 @@ final-checks-bad: $(FLOW_DIR)/finish.odb
 # The grade's sources are the patched copy of release 1.1, its design description is release 1.1's
 # with the grade's core clock, and its west pins come from release 1.0's floorplan.
 ifeq ($(GRADE),)
-.PHONY: grade grade-signoff grade-ci
+.PHONY: grade
 
 GRADE_START = eco-src $(FLOW_DIR)/floorplan.odb
 
 grade: $(GRADE_START)
 	$(GRADE_MAKE) all
 
-grade-signoff: $(GRADE_START)
-	$(GRADE_MAKE) signoff
-
-grade-ci: $(GRADE_START)
-	$(GRADE_MAKE) ci
-
-# Any other target of the grade, such as grade-final-checks or grade-check-views
+# Target NAME of the grade, such as grade-signoff, grade-ci or grade-check-views
 grade-%: $(GRADE_START)
 	$(GRADE_MAKE) $*
 else
@@ -326,7 +320,7 @@ ci: design
 $(BUILD)/design.json: $(GRADE_SOURCES)/design.json eco/relocate_design.py
 	@mkdir -p $(BUILD)
 	python3 eco/relocate_design.py $(GRADE_SOURCES)/design.json $(GRADE_SOURCES) \
-		--clock core_clk=$(CORE_CLOCK_PERIOD_NS) > $@
+		--clock core_clk=$(CORE_CLOCK_PERIOD) > $@
 endif
 
 tool-versions:

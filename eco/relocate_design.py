@@ -3,14 +3,15 @@
 
 import argparse
 import json
+from decimal import Decimal
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design")
     parser.add_argument("root")
-    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_NS",
-                        help="give a clock port another period and target, in ns")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_PS",
+                        help="give a clock port another period and target, in ps as in the constraints")
     args = parser.parse_args()
     root = args.root.rstrip("/")
     with open(args.design) as handle:
@@ -30,7 +31,7 @@ def main():
     periods = dict(setting.split("=", 1) for setting in args.clock)
     for clock in design["clocks"]:
         if clock["port"] in periods:
-            period = float(periods.pop(clock["port"]))
+            period = float(Decimal(periods.pop(clock["port"])) / 1000)
             clock["period_ns"] = period
             clock["target_ns"] = period
     if periods:

@@ -15,9 +15,8 @@ RTL_FILES = $(addprefix $(GRADE_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
 CI_CHECKS = lock,design,bench
 
 # Clock
-# core_clk at 1.2 GHz. The SDC takes the period in ps, the design description in ns.
+# core_clk at 1.2 GHz, in ps
 export CORE_CLOCK_PERIOD = 833.3
-CORE_CLOCK_PERIOD_NS = 0.8333
 
 # Libraries
 # Synthesis maps to LVT cells, as in release 1.0, to stay inside the utilization window. The layout
