@@ -108,7 +108,7 @@ check-reset-x-gates: $(RESET_NETLIST)
 check-reset-x-bad:
 	$(need_simulator)
 	@mkdir -p $(RESET_DIR)
-	printf '%s\n' $(RTL_MODELS) $(filter-out %/drq_reset_sync.sv rtl/drq_reset_sync.sv,$(RTL_FILES)) \
+	printf '%s\n' $(RTL_MODELS) $(filter-out %/drq_reset_sync.sv,$(RTL_FILES)) \
 		$(CASES_DIR)/drq_reset_sync_stuck.sv tb/reset_x_tb.sv > $(RESET_DIR)/bad.f
 	! $(call simulation,$(call reset_rtl,$(RESET_DIR)/bad.f),$(RESET_DIR)/bad.log,6)
 	$(call expect_failure,$(RESET_DIR)/bad.log,'unknown core outputs',Reset check)
