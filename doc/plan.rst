@@ -639,8 +639,8 @@ read-back's). The fix belongs at that cause. A capture register clocked d ps lat
 path closes only when the capture registers of ``wb_ready`` are at most 42 - 13.8 = 28.2 ps early,
 and the grade aims at 20 ps or less, before any repair of the path itself. The sign-off's own bound
 on port registers (5% of the period from their mean arrival, 41.7 ps at 833.3 ps) is not enough on
-its own. The flow's clock tree report gives the spread of the writeback port registers at both
-corners.
+its own. The worst path from ``wb_ready`` shows its capture register's clock arrival against that
+mean.
 
 Critical paths
 ~~~~~~~~~~~~~~
