@@ -46,8 +46,8 @@ Release 1.2 is the speed grade for chips whose memory controller runs LPDDR5X-96
 1.1's function, cycle for cycle, with ``core_clk`` at 833.3 ps (1.2 GHz), and it drops into release
 1.1's place: the outline, the pins, the pin order and the M9 supply straps are the same, so the
 chip floorplan and its supply connection do not change. Its layout is new, from synthesis at the new
-period on. Figures in this section come from the grade's sign-off run (runs/ record *Release 1.2:
-the 1.2 GHz speed grade*, run 3).
+period on. Figures in this section come from the release run of release 1.2 (runs/ record *Release
+1.2*), whose layout is that of run 3 in the record *Release 1.2: the 1.2 GHz speed grade*.
 
 =============================  ====================================================================
 Item                           Release 1.2 against release 1.1
@@ -255,8 +255,9 @@ Views
 -----
 
 ``make views`` builds every hand-off view of release 1.0 from its final routed database into
-``build/views``, and ``make eco-views`` those of release 1.1 from the ECO's database into
-``build/eco/views``.
+``build/views``, ``make eco-views`` those of release 1.1 from the ECO's database into
+``build/eco/views``, and ``make grade`` those of release 1.2 into ``build/1200/views``. The table
+below and the read-back in this section are release 1.1's. Release 1.2's are in its own section.
 
 .. list-table::
    :header-rows: 1

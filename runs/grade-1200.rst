@@ -93,28 +93,28 @@ the global route stage, gave final DEFs equal by sha256 to those built before th
 Figures
 -------
 
-=============================  ======================  ======================  ======================
-Figure (SS unless named)       Release 1.1 at 833.3    Run 2                   Run 3
-=============================  ======================  ======================  ======================
-Setup WNS ``func`` (flow)      -54.1 ps                +26.6 ps                +28.9 ps
-Setup WNS ``func`` (sign-off)  not run                 +34.2 ps                +33.9 ps
-Setup WNS ``func`` FF          not run                 +178.8 ps               +174.0 ps
-Setup WNS ``shift``            not run                 +668.6 ps               +658.7 ps
-Hold WNS ``func`` SS           not run                 +32.5 ps                +19.8 ps
-Hold WNS ``func``/``shift`` FF not run                 +8.1 ps                 +6.4 ps
-Worst loop group (flow)        -50.4 ps (lane 6)       +31.3 ps (lane 7)       +28.9 ps (lane 0)
-``wb_ready`` (flow)            -13.8 ps                not read                +56.3 ps
-Port skew, clock skew          not run                 9.4 ps, 17.7 ps         9.3 ps, 16.5 ps
-Hold cells                     1,728 (release 1.0)     1,834                   1,786
-SLVT share                     0%                      not kept                3.81%
-Placed cells                   49,183                  48,302                  48,142
-Cell area                      7,808 um2               7,760 um2               7,730 um2
-Routed utilization             60.4% (release 1.0)     60.3%                   60.2%
-Power                          90.47 mW at 937.5 ps    101.73 mW               101.22 mW
-IR drop VDD, VSS               2.23%, 2.05% (937.5)    2.50%, 2.30%            2.50%, 2.30%
-Sign-off                       not run                 28 pass, frozen and     29 pass, record open
-                                                       record fail
-=============================  ======================  ======================  ======================
+=================================  ======================  ======================  ======================
+Figure (SS unless named)           Release 1.1 at 833.3    Run 2                   Run 3
+=================================  ======================  ======================  ======================
+Setup WNS ``func`` (flow)          -54.1 ps                +26.6 ps                +28.9 ps
+Setup WNS ``func`` (sign-off)      not run                 +34.2 ps                +33.9 ps
+Setup WNS ``func`` FF              not run                 +178.8 ps               +174.0 ps
+Setup WNS ``shift``                not run                 +668.6 ps               +658.7 ps
+Hold WNS ``func`` SS               not run                 +32.5 ps                +19.8 ps
+Hold WNS ``func``/``shift`` FF     not run                 +8.1 ps                 +6.4 ps
+Worst loop group (flow)            -50.4 ps (lane 6)       +31.3 ps (lane 7)       +28.9 ps (lane 0)
+``wb_ready`` (flow)                -13.8 ps                not read                +56.3 ps
+Port skew, clock skew              not run                 9.4 ps, 17.7 ps         9.3 ps, 16.5 ps
+Hold cells                         1,728 (release 1.0)     1,834                   1,786
+SLVT share                         0%                      not kept                3.81%
+Placed cells                       49,183                  48,302                  48,142
+Cell area                          7,808 um2               7,760 um2               7,730 um2
+Routed utilization                 60.4% (release 1.0)     60.3%                   60.2%
+Power                              90.47 mW at 937.5 ps    101.73 mW               101.22 mW
+IR drop VDD, VSS                   2.23%, 2.05% (937.5)    2.50%, 2.30%            2.50%, 2.30%
+Sign-off                           not run                 28 pass, frozen and     29 pass, record open
+                                                           record fail
+=================================  ======================  ======================  ======================
 
 Sign-off figures are those of ``signoff run signoff/drq_1200.toml``, and flow figures those of the
 flow's final report. The hold cells are counted by the pins they delay, as in the flow's report.

@@ -16,6 +16,23 @@ drq,setup_slack_ns,0.057882
 drq,synth_cells,42006
 drq,timed_endpoints,42512
 drq,wire_length_um,318161
+drq_1200,bench_latency_cycles,9
+drq_1200,bench_rows_per_cycle,1
+drq_1200,bench_traffic_end_ns,5231.7
+drq_1200,bench_traffic_start_ns,2577.9
+drq_1200,cell_area_um2,7729.54
+drq_1200,core_area_um2,19282
+drq_1200,die_area_um2,20939.2
+drq_1200,excepted_endpoints,1220
+drq_1200,exceptions,10
+drq_1200,hold_slack_ns,0.006392
+drq_1200,max_delays_ns,0.8333
+drq_1200,period_ns,0.8333
+drq_1200,power_mw,101.223
+drq_1200,setup_slack_ns,0.033894
+drq_1200,synth_cells,43137
+drq_1200,timed_endpoints,42704
+drq_1200,wire_length_um,319486
 drq_eco,bench_latency_cycles,9
 drq_eco,bench_rows_per_cycle,1
 drq_eco,bench_traffic_end_ns,5574.5
