@@ -74,7 +74,7 @@ Run         What failed                                                      Fix
 1           Global route after the repair: one gcell edge one track over,    Where the incremental route leaves overflow, the
             at lane pair 2's bank 1 pins (209.2, 9.1 um). The first route    stage routes the whole layout again in the first
             had cleared the same area in nine rounds, and the incremental    route's rounds. It removes the old markers first,
-            route after the repair ran three passes. The full route then     since the router reported them once more.      
+            route after the repair ran three passes. The full route then     since the router reported them once more.
             cleared it, but its report still listed the old marker.
 1           The finish stage: no filler cells for the SLVT implant.          SLVT fillers join the grade's fill cells.
 1           The finish stage's scan enable check: a net of the ``scan_en``   The grade's repairs keep every net to that fanout
