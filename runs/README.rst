@@ -183,3 +183,12 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,533 (7,730 cells, 3,803 macros)
+   * - Release 1.2, clean checkout
+     - 270757d
+     - sign-off of the three releases, SIGNOFF PASS; the grade's ``--release`` passes
+     - +33.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 11,533 (7,730 cells, 3,803 macros)
