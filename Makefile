@@ -6,7 +6,7 @@ DESIGN_TOP = drq
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
 BUILD = build
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(or $(SHARED_SYNTH_DIR),$(BUILD)/synth)
 FLOW_DIR = $(BUILD)/flow
 
 .DEFAULT_GOAL := all
@@ -17,8 +17,9 @@ comma := ,
 
 include flow/settings.mk
 
-# Release 1.2, the 1.2 GHz speed grade, is made by this file run once more with GRADE=1200. Its
-# settings come after the flow's and put every result under build/1200.
+# Release 1.2, the 1.2 GHz speed grade, is made by this file run once more with GRADE=1200, and release
+# 1.3, the layout with spare cells, with GRADE=spare. Their settings come after the flow's and put every
+# result under build/1200 and build/spare.
 LEVEL = $(DESIGN_TOP)
 GRADE_MAKE = $(MAKE) GRADE=1200
 ifneq ($(GRADE),)
@@ -33,7 +34,7 @@ export DESIGN_TOP
 .PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci ci-checks-bad signoff \
 	readme-picture tool-versions FORCE
 ifeq ($(GRADE),)
-all: gds picture views eco-gds eco-views grade
+all: gds picture views eco-gds eco-views grade spare
 else
 all: gds picture views design
 endif
@@ -52,14 +53,17 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
 
 synth: $(SYNTH_NETLIST)
 
+# A level whose synthesis would repeat another's takes that netlist, which the other level's rules make.
+ifeq ($(SHARED_SYNTH_DIR),)
 $(SYNTH_DIR)/inputs.hash: FORCE
 	$(call update_hash,$@,$(SYNTH_INPUTS),$(synth_vars) $(GRADE_VARS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	$(synthesize) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 # Layout stages
-STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place \
+STAGES = floorplan tapcell pdn $(SPARE_STAGE) scan_swap global_place scan_stitch resize detail_place \
 	cts global_route detail_route eco finish
 STAGE_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
 
@@ -67,7 +71,7 @@ floorplan_input = $(SYNTH_NETLIST)
 floorplan_files += $(NORTH_PIN_ORDER)
 tapcell_input = $(FLOW_DIR)/floorplan.odb
 pdn_input = $(FLOW_DIR)/tapcell.odb
-scan_swap_input = $(FLOW_DIR)/pdn.odb
+scan_swap_input = $(FLOW_DIR)/$(lastword pdn $(SPARE_STAGE)).odb
 global_place_input = $(FLOW_DIR)/scan_swap.odb
 scan_stitch_input = $(FLOW_DIR)/global_place.odb
 resize_input = $(FLOW_DIR)/scan_stitch.odb
@@ -77,6 +81,9 @@ global_route_input = $(FLOW_DIR)/cts.odb
 detail_route_input = $(FLOW_DIR)/global_route.odb
 eco_input = $(FLOW_DIR)/detail_route.odb
 finish_input = $(FLOW_DIR)/eco.odb
+ifneq ($(SPARE_STAGE),)
+$(SPARE_STAGE)_input = $(FLOW_DIR)/pdn.odb
+endif
 
 define stage_rules
 $(FLOW_DIR)/$(1).hash: $$($(1)_input) FORCE
@@ -88,6 +95,15 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	$$(run_stage) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+# Global route demand at the spare groups, which detailed routing waits for
+ifneq ($(SPARE_STAGE),)
+$(SPARE_CONGESTION_REPORT): $(FLOW_DIR)/global_route.odb flow/spare_congestion.tcl
+	FLOW_INPUT=$< $(run_stage) flow/spare_congestion.tcl 2>&1 | tee $(FLOW_DIR)/logs/spare_congestion.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/detail_route.hash: $(SPARE_CONGESTION_REPORT)
+endif
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/detail_place.odb
@@ -226,6 +242,10 @@ ci-flow:
 	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=scan_stitch
+ifneq ($(SPARE_STAGE),)
+	$(MAKE) check-spares CHECKS_STAGE=scan_stitch
+	$(MAKE) check-spares-bad CHECKS_STAGE=scan_stitch
+endif
 
 # Sign-off
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
@@ -257,7 +277,8 @@ ci-checks-bad:
 
 # The test command: the function checks of the sign-off on release 1.0 and on the patched copy of
 # release 1.1, the flow through placement with its own checks, and the early sign-off run on the
-# stitched placement, then the same for release 1.2 with its lock, design and bench checks.
+# stitched placement, then the same for release 1.2 with its lock, design and bench checks and for
+# release 1.3 with its lock and design checks and its spare check.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
 ifeq ($(GRADE),)
@@ -268,6 +289,7 @@ endif
 	$(signoff_run) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
 ifeq ($(GRADE),)
 	$(MAKE) grade-ci
+	$(MAKE) spare-ci
 endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
@@ -278,6 +300,7 @@ signoff: all
 ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
+	$(MAKE) spare-signoff
 else
 	$(MAKE) equiv EQUIV_STAGE=finish
 endif
@@ -309,6 +332,21 @@ grade: $(GRADE_START)
 # Target NAME of the grade, such as grade-signoff, grade-ci or grade-check-views
 grade-%: $(GRADE_START)
 	$(GRADE_MAKE) $*
+
+# Release 1.3
+# Release 1.1's function laid out anew with spare cells. It starts from release 1.1's synthesis and takes
+# its west pins from release 1.0's floorplan.
+.PHONY: spare
+
+SPARE_MAKE = $(MAKE) GRADE=spare
+SPARE_START = eco-synth $(FLOW_DIR)/floorplan.odb
+
+spare: $(SPARE_START)
+	$(SPARE_MAKE) all
+
+# Target NAME of release 1.3, such as spare-signoff or spare-ci
+spare-%: $(SPARE_START)
+	$(SPARE_MAKE) $*
 else
 .PHONY: design
 
@@ -320,7 +358,7 @@ ci: design
 $(BUILD)/design.json: $(GRADE_SOURCES)/design.json eco/relocate_design.py
 	@mkdir -p $(BUILD)
 	python3 eco/relocate_design.py $(GRADE_SOURCES)/design.json $(GRADE_SOURCES) \
-		--clock core_clk=$(CORE_CLOCK_PERIOD) > $@
+		$(if $(CORE_CLOCK_PERIOD),--clock core_clk=$(CORE_CLOCK_PERIOD)) > $@
 endif
 
 tool-versions:

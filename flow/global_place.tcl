@@ -34,6 +34,14 @@ puts "Parameter word register: $members flops in region param_word"
 # cells where they crowd.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Partial blockages, such as those around the spare groups, steer global placement only. The detailed
+# placer reads every blockage as hard and refuses the fixed cells under them.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

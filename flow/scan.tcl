@@ -37,11 +37,19 @@ proc end_off_first_stage {flops first_stages} {
     return [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 }
 
+# A spare flop's data input is joined to its scan input, so it follows every new link.
+proc is_spare {inst} {
+    return [expr {[info exists ::env(SPARE_PREFIX)] && [string match $::env(SPARE_PREFIX)_* [$inst getName]]}]
+}
+
 # Links the scan inputs of a chain's flops, from the net that feeds the first, and gives the last output.
 proc link_chain {chain previous flops} {
     set block [ord::get_db_block]
     foreach flop $flops {
         [$flop findITerm SI] connect $previous
+        if {[is_spare $flop]} {
+            [$flop findITerm D] connect $previous
+        }
         set output [$flop findITerm QN]
         set previous [$output getNet]
         if {$previous eq "NULL"} {
@@ -158,6 +166,9 @@ proc order_scan_chains {clock chains scene column_width first_stages} {
             set input [$flop findITerm SI]
             lappend old_nets [$input getNet]
             $input disconnect
+            if {[is_spare $flop]} {
+                [$flop findITerm D] disconnect
+            }
         }
     }
     foreach tail $tails {
