@@ -193,6 +193,12 @@ include scripts/views.mk
 ifeq ($(GRADE),)
 include eco/eco.mk
 endif
+ifneq ($(SPARE_STAGE),)
+include scripts/spares.mk
+own-checks: check-spares
+own-checks-bad: check-spares-bad
+views: $(SPARE_LIST)
+endif
 
 # Floorplan and scan check, on the last placed DEF
 CHECK_STAGE ?= detail_place

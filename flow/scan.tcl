@@ -26,15 +26,31 @@ proc column_order {flops column_width} {
     return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
 }
 
-# Moves the last flop that is not a synchronizer's first stage to the end of a chain.
+# A spare flop's data input is a functional load of the flop ahead of it in its chain, so a spare that
+# follows a synchronizer's first stage would give that stage a second load. Such a spare moves ahead of
+# the first stage.
+proc spares_off_first_stages {flops first_stages} {
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        set flop [lindex $flops $index]
+        set ahead [lindex $flops [expr {$index - 1}]]
+        if {[is_spare $flop] && [dict exists $first_stages $ahead]} {
+            set flops [lreplace $flops [expr {$index - 1}] $index $flop $ahead]
+            set index 0
+        }
+    }
+    return $flops
+}
+
+# Moves the last flop that is not a synchronizer's first stage, nor a spare, to the end of a chain.
 proc end_off_first_stage {flops first_stages} {
     for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
-        if {![dict exists $first_stages [lindex $flops $last]]} break
+        set flop [lindex $flops $last]
+        if {![dict exists $first_stages $flop] && ![is_spare $flop]} break
     }
     if {$last < 0} {
         error "a scan chain holds only synchronizer first stages"
     }
-    return [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    return [concat [spares_off_first_stages [lreplace $flops $last $last] $first_stages] [list [lindex $flops $last]]]
 }
 
 # A spare flop's data input is joined to its scan input, so it follows every new link.

@@ -61,3 +61,7 @@ export ECO_HOLD_MARGIN = 12
 # Global route demand at the spare groups, judged before detailed routing
 SPARE_CONGESTION_REPORT = $(FLOW_DIR)/reports/spare_congestion.rpt
 export SPARE_CONGESTION_REPORT
+
+# Own checks
+# The utilization at the floorplan counts the spare groups, which the stage after the power grid adds.
+UTILIZATION_STAGE = spares

@@ -213,8 +213,10 @@ dict for {name point} $points {
 
 # Clocks of the spare flops
 # Beside a lane pair's macros the rows of groups take the pair's lanes in turn, even lanes in even rows,
-# and each group's two flops hang on its lane's accumulate and requantize clock gates. West of band 0's
-# pair, below the top of the parameter macro, they take apb_clk, and elsewhere the ungated core clock.
+# and each group's two flops hang on its lane's accumulate and requantize clock gates. The groups moved
+# off the parameter macro into the channel at band 0's west end stand over the APB logic and the core
+# side of the crossings, so each has one flop on apb_clk and one on the ungated core clock. The rest,
+# above the macros, take the ungated core clock.
 set gates [dict create]
 foreach inst [$block getInsts] {
     if {[regexp $::env(SPARE_GATE_REGEXP) [string map {\\ {}} [$inst getName]] -> lane unit]} {
@@ -228,16 +230,16 @@ set param_top [lindex [lsearch -inline -index 0 $halos [lindex [macros_of $::env
 set band_width [expr {double([$core dx]) / [dict size $pairs]}]
 lassign [dict get $pair_boxes 0] west_end
 
-proc flop_clocks {x y row} {
+proc flop_clocks {x y row how} {
     global core band_width pair_boxes gates core_clock apb_clock west_end param_top group_height
-    if {$x < $west_end} {
-        if {$y < $param_top} {
-            return [list $apb_clock $apb_clock apb_clk]
-        }
+    set pair [expr {max(0, min(int(($x - [$core xMin]) / $band_width), [dict size $pair_boxes] - 1))}]
+    if {$y - $group_height / 2 >= [lindex [dict get $pair_boxes $pair] 3]} {
         return [list $core_clock $core_clock core_clk]
     }
-    set pair [expr {min(int(($x - [$core xMin]) / $band_width), [dict size $pair_boxes] - 1)}]
-    if {$y - $group_height / 2 >= [lindex [dict get $pair_boxes $pair] 3]} {
+    if {$x < $west_end && $how eq "macro"} {
+        if {$y < $param_top} {
+            return [list $apb_clock $core_clock "apb_clk core_clk"]
+        }
         return [list $core_clock $core_clock core_clk]
     }
     set lane [expr {2 * $pair + $row % 2}]
@@ -301,7 +303,7 @@ dict for {name point} [lsort -stride 2 -index 0 $points] {
     lappend placed_boxes [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $group_height}]]
 
     set tie_net [odb::dbNet_create $block ${prefix}_g${name}_tielo]
-    lassign [flop_clocks [expr {$left + $group_width / 2}] [expr {$bottom + $group_height / 2}] $point_row] \
+    lassign [flop_clocks [expr {$left + $group_width / 2}] [expr {$bottom + $group_height / 2}] $point_row $how] \
         clock0 clock1 clock_kind
     set row_y $bottom
     foreach row $group_rows {

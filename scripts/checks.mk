@@ -54,7 +54,7 @@ own-checks-bad: check-scan-shift-bad check-reset-x-bad check-slvt-bad check-util
 # The chains are traced in the layout, and the same stage's netlist is shifted in the simulator.
 SCAN_DIR = $(CHECKS_DIR)/scan_shift
 
-$(SCAN_DIR)/$(CHECKS_STAGE)/scan_chains.svh: $(CHECKS_LAYOUT) scripts/scan_chains.tcl
+$(SCAN_DIR)/$(CHECKS_STAGE)/scan_chains.svh: $(CHECKS_LAYOUT) scripts/scan_chains.tcl scripts/scan_trace.tcl
 	@mkdir -p $(dir $@)
 	CHECK_DEF=$(CHECKS_DEF) CHECK_CHAINS_SVH=$@.new $(openroad_check) scripts/scan_chains.tcl \
 		> $(dir $@)chains.log 2>&1 || { tail -5 $(dir $@)chains.log; rm -f $@.new; exit 1; }
@@ -125,15 +125,17 @@ check-slvt-bad: $(CHECKS_LAYOUT)
 	@cat $(CHECKS_DIR)/bad/slvt.log
 	$(call expect_failure,$(CHECKS_DIR)/bad/slvt.log,'^FAIL: SLVT cells are 40.00%',SLVT check)
 
-# Utilization at the floorplan
-check-utilization: $(FLOW_DIR)/floorplan.odb
-	CHECK_DEF=$(FLOW_DIR)/floorplan.def $(openroad_check) scripts/check_utilization.tcl 2>&1 | grep -v '^\[INFO'; \
+# Utilization at the floorplan, or at the stage that adds cells to it before placement
+UTILIZATION_STAGE ?= floorplan
+
+check-utilization: $(FLOW_DIR)/$(UTILIZATION_STAGE).odb
+	CHECK_DEF=$(FLOW_DIR)/$(UTILIZATION_STAGE).def $(openroad_check) scripts/check_utilization.tcl 2>&1 | grep -v '^\[INFO'; \
 		test $${PIPESTATUS[0]} -eq 0
 
 # Bad input: the floorplan without its top twelve rows.
-check-utilization-bad: $(FLOW_DIR)/floorplan.odb
+check-utilization-bad: $(FLOW_DIR)/$(UTILIZATION_STAGE).odb
 	@mkdir -p $(CHECKS_DIR)/bad
-	tclsh $(CASES_DIR)/floorplan_rows_cut.tcl $(FLOW_DIR)/floorplan.def $(CHECKS_DIR)/bad/floorplan.def
+	tclsh $(CASES_DIR)/floorplan_rows_cut.tcl $(FLOW_DIR)/$(UTILIZATION_STAGE).def $(CHECKS_DIR)/bad/floorplan.def
 	! CHECK_DEF=$(CHECKS_DIR)/bad/floorplan.def $(openroad_check) scripts/check_utilization.tcl \
 		> $(CHECKS_DIR)/bad/utilization.log 2>&1
 	@grep -v '^\[INFO' $(CHECKS_DIR)/bad/utilization.log
