@@ -398,3 +398,206 @@ run of the grade that the README names.
        and the floorplan check holds them to one flop of each other.
      - own checks ``check-scan-shift`` and ``check-floorplan`` on the grade
      - passes
+
+Release 1.3: one layout with spare cells
+----------------------------------------
+
+The spare-cell plan (DRQ slice plan, section One layout with spare cells) was reviewed twice before
+its layout. Cases K1 to K7 come from the review that went with the spare-cell specification, and K8
+is the point that review left open for the first full run. Cases R1 to R12 come from a reviewer who
+had no part in the section, given the requirements and the plan alone, who worked three cases
+through it: a fix in lane 5's requantizer that needs one gated flop with a synchronous reset and two
+gates, an APB-side fix, and what each sign-off check sees before and after a fix. The plan was then
+fixed. The own checks named here run on release 1.3's final layout with ``make spare-final-checks``,
+and their bad inputs with ``make spare-final-checks-bad``. The spare check (``check-spares``) and its
+bad inputs also run in CI on the stitched placement (``make spare-ci``). The status column gives the
+run of release 1.3 that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - K1
+     - The spare flops were fixed and dont_touch before global placement, so a stitcher that skips
+       dont_touch cells left their scan inputs and scan enables undriven. The structure check
+       failed, and a used spare could capture its scan input instead of D.
+     - serious
+     - The stitcher takes the spare flops into the chains. They carry no dont_touch (they are fixed,
+       and the spare check holds their master), so the tree builder and hold repair reach them too.
+       The core chains grow by 6 to 17 flops each, about 12 on average.
+     - own check ``check-scan-shift`` with the spare flops counted per chain, sign-off structure and
+       constrained checks of ``drq_spare``
+     - not run yet
+   * - K2
+     - A spare flop with D tied low has no clocked arrival at D, so its 96 D pins are unconstrained
+       endpoints in each mode, and the flow fails on its first run.
+     - serious
+     - Each spare flop's D is on the net of its own scan input, so it is timed like a chain link and
+       captures known data. A fix cuts that one link.
+     - own check ``check-scan-shift``, sign-off constrained check, the flow's unconstrained-endpoint
+       check in ``make spare-ci``
+     - not run yet
+   * - K3
+     - With every spare flop on ``core_clk``, a fix that adds an APB-side register (a third
+       synchronizer stage, a registered ``apb_pslverr``) has no flop on its clock, and a spare moved
+       onto an ``apb_clk`` leaf stays in a ``core_clk`` chain without a lockup latch.
+     - serious
+     - The three groups moved off the parameter macro into the channel at band 0's west end (g00,
+       g03 and g04), over the APB logic and the crossings, have ``flop0`` on ``apb_clk``, in the
+       ``apb_clk`` chain, and ``flop1`` on the ungated ``core_clk`` (R3).
+     - own check ``check-spares`` (clock and chain of each spare flop), ``make
+       spare-final-checks-bad`` (a spare flop on the wrong clock or out of its chain)
+     - not run yet
+   * - K4
+     - A fix adding a register to lane 5's requantizer needs its clock gate's clock. An ungated
+       spare needs a hold mux plus reset gating, six of the group's gates, and spills into the next
+       group 20 um away.
+     - medium
+     - In rows 0 and 1 of a lane-pair band, ``flop0`` of each group is on a lane's accumulate gate
+       and ``flop1`` on its requantize gate, the pair's even lane in row 0 and its odd lane in row
+       1, so every lane has both gates' clocks along its band. Each group has two AOI22 and two OAI22
+       for a hold mux where one is still needed.
+     - own check ``check-spares`` (clock of each spare flop by band), ``make
+       spare-final-checks-bad``
+     - not run yet
+   * - K5
+     - Groups near the loop logic landed in the 118% hot spot at the accumulator macro pins, where a
+       later fix finds no tracks without moving cells, or a forward-select fix detours about 40 um
+       in a loop with +54 ps of slack.
+     - medium
+     - The grid point nearest each pin edge moves to 12.5 um from the pins (10 to 15 um), a partial
+       blockage caps the density around every group at 60%, and global route demand at each group
+       stays below 100%.
+     - global-route congestion at the groups in every run record, the distance rule of
+       ``check-spares`` (bad input: a group moved away)
+     - not run yet
+   * - K6
+     - The utilization was worked out over the standard-cell area alone, while the 53% counts the
+       macros.
+     - minor
+     - Restated as (cells + macros) / core: 53.0% for release 1.1's function at the floorplan plus
+       0.54 points of spares, about 53.6%.
+     - own check ``check-utilization`` on release 1.3's floorplan, spares counted
+     - not run yet
+   * - K7
+     - A metal fix cannot add hold cells, and release 1.1 had only +9.2 ps of hold at FF.
+     - medium
+     - One hold delay cell (``HB4xp67``) in each group, and hold at FF kept at or above release
+       1.1's +9.2 ps.
+     - sign-off slack of ``drq_spare``, hold at FF in ``func`` and ``shift``
+     - not run yet
+   * - K8
+     - The final netlist has 96 registers that the synthesized one lacks. With ``scan_en`` at 0
+       nothing reads them, but how the equivalence checks pair them is not known until they run.
+     - open
+     - None in the design. The first full run shows the pairing.
+     - sign-off equiv and rtl checks of ``drq_spare`` and ``make spare-equiv``, in the first full
+       run
+     - not run yet
+
+   * - R1
+     - The lane-band groups have no ungated ``core_clk`` flop, while the south half also holds
+       ungated registers (transposer bytes, gather, writeback, parameter sets). A gated spare
+       clocks only while its lane's gate is open.
+     - serious
+     - In part. The lane-band assignment stays as K4 asks, and the channel groups now carry an
+       ungated ``core_clk`` flop. The plan gives the recipe for the rest: a fix moves a spare flop's
+       clock pin by metal onto a nearby ungated ``core_clk`` leaf, in the same chains. The spare
+       check measures distance to complete groups, not to flops of each clock.
+     - plan only; no practice fix has been made
+     - open
+   * - R2
+     - Lanes 0 and 1 had one gated group each, because the groups moved off band 0's bank 0 pins
+       fell west of the pair and took ``apb_clk``.
+     - medium
+     - The groups moved off the accumulator pins take the lane rule wherever they land, so g06 and
+       g09 serve lane 0 and g07 and g10 lane 1.
+     - ``check-spares`` (clock of each spare flop), ``make spare-final-checks-bad`` (clock case)
+     - not run yet
+   * - R3
+     - The plan's APB example, a third stage on the APB request, needs a ``core_clk`` flop, because
+       the request synchronizer sits in the responder on ``core_clk``.
+     - medium
+     - The channel groups have one flop of each clock. The plan names the acknowledge synchronizer
+       for the ``apb_clk`` flop and the request synchronizer for the ``core_clk`` one, and says that
+       the crossing entry then names three stages.
+     - ``check-spares``; the sign-off crossings check of a later fix
+     - not run yet
+   * - R4
+     - A spare's D is a functional load of the flop ahead of it in its chain. Behind a
+       synchronizer's first stage it gives that stage a second load, and the crossing check fails.
+     - medium
+     - The stitcher and the reordering after the tree move a spare ahead of any first stage it
+       would follow, and no chain ends on a spare.
+     - sign-off crossings check of ``drq_spare``
+     - not run yet
+   * - R5
+     - The router also moves neighbouring wires and clock trunks, so a fix routed like release 1.1's
+       ECO shifts hold and skew well beyond its own nets.
+     - medium
+     - The plan has a fix route only its own nets, with the rest held as special nets, and its
+       configuration keep the clock tree frozen with a goal on the nets rerouted.
+     - plan only; no practice fix has been made
+     - open
+   * - R6
+     - The plan listed only some of the checks that a fix must pass, and nothing held M8 and M9.
+     - medium
+     - A fix runs the whole sign-off on its own configuration. Its frozen check keeps base layers,
+       outline, pins, pin order and clock tree, with M8, M9 and their vias listed, and goals of no
+       cell added or moved.
+     - plan only; no practice fix has been made
+     - open
+   * - R7
+     - A metal fix is valid only on the taped-out base layers, and ``make signoff`` rebuilds release
+       1.3 from its commit.
+     - medium
+     - In part. The release run compares the rebuilt final DEF with the development run by sha256,
+       and a fix script names nets by register and spare names. No placement digest is committed
+       and no ``[[rebuilt]]`` entry holds it.
+     - release run of release 1.3 (sha256 of the final DEF)
+     - not run yet
+   * - R8
+     - Spare gates with tied inputs may need no entry in the sign-off, and an allowed name that
+       matches nothing fails.
+     - minor
+     - Tried: a structure run with the spare gates allowed as constant outputs failed on eight
+       names that match no finding, and the run without them passes. The configuration lists none.
+     - sign-off structure check of ``drq_spare``, and the trial run in the run record
+     - passes
+   * - R9
+     - Leaving the equivalence of the 96 unpaired registers to the first full run puts an hours-long
+       risk at the end.
+     - minor
+     - The first full run proved it: the sign-off's equiv check passed and the equivalence checker
+       proved the final netlist equal to the RTL with ``scan_en`` at 0.
+     - sign-off equiv and rtl checks of ``drq_spare``, ``make spare-equiv``
+     - passes
+   * - R10
+     - The partial blockages are removed after global placement, so repair and hold buffers can fill
+       in around a group afterwards.
+     - minor
+     - In part. Demand at every group is judged after the tree and repairs, at global route, and the
+       flow stops before detailed routing at 100%. Free tracks on the routed layout are not measured.
+     - ``flow/spare_congestion.tcl`` in every run, figures in the run record
+     - not run yet
+   * - R11
+     - The +9.2 ps of FF hold was prose only.
+     - minor
+     - Two goals in ``drq_spare.toml`` hold the FF hold slack of each mode at 9.2 ps or more, and the
+       flow's hold repairs keep 12 ps.
+     - sign-off goals check of ``drq_spare``
+     - not run yet
+   * - R12
+     - The plan's synthesized area (6,337 um2) was below release 1.0's, and the margin to 54% was
+       not given.
+     - minor
+     - The plan now gives the measured 6,420.7 um2 of release 1.1's netlist, 53.02% at the floorplan,
+       53.56% with the spares and 84 um2 below 54%.
+     - ``check-utilization`` on the spares stage
+     - not run yet

@@ -733,6 +733,306 @@ The clock tree keeps its skew bound of 30 ps. The sign-off holds the port regist
 period from their mean arrival on ASAP7, which is 41.7 ps at 833.3 ps, and 30 ps lies inside it
 whichever way the rule is read.
 
+One layout with spare cells (release 1.3)
+-----------------------------------------
+
+Release 1.1 is release 1.0's routed database with the ReLU added by an ECO, and neither layout has
+spare cells. A fault found after a chip's base layers are made would therefore need new masks for
+all layers. Release 1.3 is the layout for the next tape-out of the 1.0667 GHz block, with groups of
+spare cells spread over the core, so that such a fault can be fixed by changing only M1 to M7 and
+their vias. It carries release 1.1's function bit for bit, laid out as one design from synthesis at
+937.5 ps. Its sign-off level is ``drq_spare``, with its own limits.
+
+Drop-in and sources
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 drops into release 1.1's place in the chip floorplan. These stay as in release 1.1:
+
+- ``core_clk`` at 937.5 ps, ``apb_clk`` and scan shift at 10 ns, the modes ``func`` and ``shift``,
+  the port budgets and the constraints
+- the outline (323.136 x 64.800 um), the pins, the pin order and the M9 supply straps, held against
+  release 1.0's final layout by the sign-off's frozen check, as for release 1.2
+- the latency of nine cycles, the throughput of one row per cycle and release 1.1's testbench
+- the floorplan, the macro positions in their bands, the power grid, the clock tree plan, the scan
+  plan and the own checks, with the west pins taken from release 1.0's floorplan as in release 1.2
+- LVT cells only
+
+The sources are release 1.1's, ``rtl/`` with the ReLU patch applied to a copy. Release 1.1 already
+synthesizes that copy with release 1.0's settings at 937.5 ps for its ECO, and a synthesis run of
+release 1.3 would be the same run, so release 1.3 takes that netlist. Placement, the clock tree and
+routing are new. The flow gains one stage, which inserts the spare groups after the power grid and
+before the scan swap and global placement. Releases 1.0, 1.1 and 1.2 still rebuild to their own
+layouts from the same checkout.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds what a small fix usually needs. Its cells are named ``spare_gNN_KIND``, with NN the
+group's two-digit number and KIND as in the table. The masters are the ``_ASAP7_75t_L`` cells, so
+``spare_g31_flop1`` is an ``SDFHx1_ASAP7_75t_L``.
+
+======================  ========  ==========  ===================================================
+Instances               Cell      Width (um)  Use in a fix
+======================  ========  ==========  ===================================================
+``inv0``, ``inv1``      INVx2     0.216       inverting a signal, such as a flop's QN where the
+                                              true sense is needed
+``nand0``, ``nand1``    NAND2x1   0.324       two-input logic, or a synchronous reset folded into
+                                              a flop's data with the reset net on one input
+``nor0``, ``nor1``      NOR2x1    0.324       two-input logic
+``aoi0``, ``aoi1``      AOI22x1   0.540       and-or logic, and with the OAI22 pair a hold mux in
+                                              front of a flop, for a register that loads only
+                                              when its enable is asserted
+``oai0``, ``oai1``      OAI22x1   0.540       or-and logic, and the other half of the hold mux
+``xor0``                XOR2x1    0.648       a compare, a parity bit, or a bit inverted on a
+                                              condition
+``buf0``                BUFx2     0.270       a longer wire or more loads
+``hold0``               HB4xp67   0.378       hold delay on a short path of the fix, because a
+                                              metal fix cannot add hold cells
+``flop0``, ``flop1``    SDFHx1    1.350       new register bits, already in the scan chains
+``tie``                 TIELOx1   0.162       holds the group's gate inputs low
+======================  ========  ==========  ===================================================
+
+The 16 cells are 8.05 um wide in all, so a group is about 2.17 um2 at the row height of 0.27 um. The
+delay cell is the largest of the hold delay cells that the flow's hold repair uses.
+
+All gate inputs are on the group's tie net, ``spare_gNN_tielo``, and no gate output has a net. The
+gates, the tie cell and the tie net are dont_touch, and all spare cells are fixed, so placement,
+repair and the clock tree leave the groups as they are. The spare flops are not dont_touch, because
+the tree builder stops at a dont_touch flop and hold repair must reach their scan links. The spare
+check holds their master instead.
+
+Grid
+~~~~
+
+We place 48 groups on a grid of 16 points along the strip and 3 across it. The core of 318.816 x
+60.480 um is cut into 16 x 3 equal cells of 19.93 x 20.16 um, and each group starts at the centre of
+its cell. Columns are numbered 0 to 15 from the west and rows 0 to 2 from the south, and a group's
+number is 3 x column + row, from g00 to g47. No point of a cell is more than 14.2 um from its
+centre, which leaves room for the moves below. The layout must leave no point of the standard-cell
+area (the core rows outside the macro halos) more than 25 um from the centre of a complete group.
+
+Release 1.0's tightest global-route gcells lay at lane pair 2's bank 0 pins, at 118% of what
+detailed routing can fill, and release 1.2's at the same pair's bank 1 pins. A group in that spot
+would leave a later fix no tracks, and a fix cannot move a cell to find them. So at each accumulator
+macro pin edge, in each grid row that overlaps the macro's halo (rows 0 and 1), the grid point
+nearest the pin edge moves to 12.5 um from the pins on the pin side, if it starts on the pair's
+macros or halos or within 10 um of the pins. It is then kept 10 to 15 um from the pins and clear of
+all halos. These points move (x of the group's centre in um, before any shift that keeps its box
+clear of a halo):
+
+=========  ===========  ==================  ===========  ==================
+Lane pair  Bank 0 pins  Moved west to       Bank 1 pins  Moved east to
+=========  ===========  ==================  ===========  ==================
+0          50.43        g06, g07 at 37.93   67.15        g09, g10 at 79.65
+1          113.36       g15, g16 at 100.86  130.08       g18, g19 at 142.58
+2          193.08       g27, g28 at 180.58  209.80       g30, g31 at 222.30
+3          272.76       g39, g40 at 260.26  289.48       g42, g43 at 301.98
+=========  ===========  ==================  ===========  ==================
+
+All of them start on a macro or its halo except g09 and g10, which start 4.75 um east of the pins of
+lane pair 0's bank 1. The points of columns 0 and 1 in rows 0 and 1 (g00, g01, g03 and g04) fall on
+the parameter macro. Each moves to the nearest free place that is clear of every halo and at least
+6 um from every other group's centre. That takes g00, g03 and g04 east into the channel between the
+parameter macro and band 0's bank 0, beside g06 and g07, and g01 north above the macro, beside g02.
+The spares stage finds the core, the macros by master, their halos and their pin edges by query, so
+no position is typed in.
+
+Around each group a partial placement blockage, the group's box grown by 2.16 um on each side, caps
+the placement density at 60%, the placer's target density. Cells around a group are then packed no
+tighter than elsewhere, and the group's wiring can find its tracks later. The blockages steer global
+placement only and are removed after it, because the detailed placer reads every blockage as hard
+and refuses the fixed cells under them. Repair, tree and hold buffers may then fill in around a
+group, so global route demand is judged at each group after the tree and the repairs: it must stay
+below 100%, the flow stops before detailed routing otherwise, and each run record gives it.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are scan flops in the chains. Each one's D pin is on the same net as its own scan
+input, the chain link from the flop ahead of it, and its QN drives the next link. In functional
+mode it loads its neighbour's data, so its D is timed like any other flop's input and it captures
+known data. A fix that uses the flop cuts only that link. The stitcher takes the spare flops in with
+the other flops, which is why they carry no dont_touch. Hold repair may later put a hold cell on
+either pin, so D and SI can end on two nets that the same link drives through buffers, which serves
+the same purpose. The 93 spare flops on ``core_clk`` add 6 to 17 flops to each core chain, about 12 on
+average, and the three on ``apb_clk`` go into chain 8, so no chain mixes clocks.
+
+A spare's D is a functional load of the flop ahead of it in the chain. Behind a synchronizer's first
+stage it would give that stage a second load, which the crossing check fails, so the stitcher moves
+a spare ahead of any first stage that it would follow.
+
+A new register in a lane should get the clock of its neighbours without a change to the clock tree.
+So the spare flops take their clock by band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Groups
+     - ``flop0``
+     - ``flop1``
+   * - Moved off the parameter macro into the channel at band 0's west end, below the macro's
+       halo top (g00, g03 and g04)
+     - ``apb_clk``
+     - ``core_clk``, ungated
+   * - The north row, above the accumulator halos, and g01 above the parameter macro
+     - ``core_clk``, ungated
+     - ``core_clk``, ungated
+   * - Rows 0 and 1 of a lane-pair band, g06 and g07 included
+     - accumulate gate of lane L
+     - requantize gate of lane L
+
+Beside lane pair p's macros the grid rows take the pair's lanes in turn: L is 2p in row 0 and
+2p + 1 in row 1, where p comes from the accumulator macros' instance names and the band of a group
+is cut as the floorplan cuts it, a quarter of the core's width each. Every lane then has both of its
+gates' clocks in spare flops all along its band. In release 1.1 the even lanes' loop logic lay
+mostly in the lower half of the band and the odd lanes' in the upper half. Lanes 0 and 1 have two
+such groups each, g06 and g09 for lane 0 and g07 and g10 for lane 1. The lane-band flops hang on the
+outputs of
+``g_lane[L].u_lane.u_accumulate_gate.u_icg`` and ``g_lane[L].u_lane.u_requantize_gate.u_icg``. Both
+gates are held open in reset, so a spare flop on them takes a synchronous reset like the lane's
+registers. The channel groups stand over the APB logic and the core side of the crossings, between
+the parameter macro and band 0's bank 0. Their ``apb_clk`` flop serves an APB-side register (a third
+stage on the acknowledge synchronizer ``u_apb.u_ack_sync``, say), in the ``apb_clk`` chain. Their
+``core_clk`` flop serves the responder, whose request synchronizer ``u_responder.u_req_sync`` runs
+on ``core_clk``, so a third stage there takes that flop. A new synchronizer stage also moves the old
+last stage's loads to the new one, and the crossing entry of the sign-off configuration then names
+three stages.
+
+The lane-band groups have no ungated flop, while the south half also holds ungated ``core_clk``
+registers (the transposer bytes, the gather, writeback and the parameter sets). A fix there takes
+the nearest spare flop and moves its clock pin by metal onto a nearby ungated ``core_clk`` leaf net.
+All ``core_clk`` flops share the core chains, so the chain needs no lockup latch, and the fix's
+timing run covers the one more load on that leaf.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The starting utilization counts the macros, (cells + macros) / core, as the utilization check
+computes it. Release 1.1's synthesized netlist, which release 1.3 takes, holds 6,420.7 um2 of cells.
+With the 3,803.3 um2 of macros in the core of 19,282 um2, that gives 53.02% at the floorplan. The 48
+groups add 48 x 2.17 = 104.3 um2, or 0.54 points, so release 1.3 starts at 53.56%, inside the 53
++/- 1% that the own check allows, with 84 um2 to spare below 54%. The check reads the database of
+the spares stage, with the groups in place, and counts them.
+
+Power with the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+At the workload a flop of release 1.1 draws about 1.4 uW, clock pin included (13.9 mW over about
+10,160 flops). A spare flop's D follows its neighbour, so it switches like the others, and the 96
+spare flops add about 0.13 mW, with about 0.05 mW more in the clock tree that drives them. The
+spare gates only leak, a few hundredths of a microwatt each. The block's power then rises by about
+0.2 mW from release 1.1's 90.47 mW, and the static drop stays near 2.23%.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+Setup and hold must meet at 937.5 ps at SS and FF in both modes, as in release 1.0. Release 1.1's
++56.8 ps of setup at SS and +9.2 ps of hold at FF are the reference for this layout. Hold at FF must
+not fall below +9.2 ps, because a metal fix can add no hold cell. The sign-off configuration holds
+that by a goal on the FF hold slack of each mode, and both hold repairs of the flow keep 12 ps,
+since the flow's final hold read up to 1.6 ps above the sign-off's at FF. Rerouting the nets of a fix
+moves the hold of the paths around it, and the fix itself has only its group's one delay cell for
+the paths it adds.
+
+What the sign-off sees
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare gates have their inputs tied and no loads. The sign-off's structure check takes such
+tied-off cells for spares and reports no constant output for them, so the configuration lists none.
+A trial configuration that listed them by instance name as allowed constant outputs failed the
+structure check, because an allowed name that matches no finding fails. The configuration therefore
+lists nothing under ``[[allow]]``.
+
+The final netlist has 96 registers that the synthesized one lacks. With ``scan_en`` at 0 nothing
+reads them, because their QN drives only the next scan input, so the equivalence holds. In the
+first full run the sign-off's equiv check passed with the spare registers left unpaired and the
+equivalence checker proved the final netlist equal to the RTL with ``scan_en`` at 0. The D of each spare flop is a timed chain link,
+so the flops leave no unconstrained endpoint.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later fix is made on release 1.3's routed database, like the ECO of release 1.1, with the RTL
+change as a patch that make applies to a copy of the sources. It keeps every cell, fill included,
+where it is, and it changes only the wires and vias of M1 to M7. M8 and M9, the outline and the pins
+stay. The fix has a sign-off configuration of its own with release 1.3's limits, whose frozen check
+keeps the base layers (the same cells in the same places, fill included), the outline, the pins, the
+pin order and the clock tree against release 1.3's final layout, with M8, M9 and their vias under
+its layer list, and goals of no cell added or moved.
+
+The router also moves wires next to the nets it is given, clock trunks included, whatever their wire
+type. So a fix routes only its own nets, with every other net held as a special net while it routes,
+and its wiring then goes back into the database. A goal on the nets rerouted holds it to the fix's
+own nets. A metal fix is valid only on the base layers that were taped out, and ``make signoff``
+rebuilds release 1.3 from its commit. The release run shows that rebuild equal to the development
+run by the sha256 of the final DEF, and a fix script finds its nets by register and spare names,
+never by the flow's generated net or buffer names.
+
+The hand-off views of release 1.3 include a list of the spare cells with each one's instance name,
+master and position, and for a flop its clock and chain. A fix takes the complete group nearest the
+logic it changes whose flops have the clock it needs. It moves the gate inputs that it uses off the
+tie net onto their new nets, gives the outputs that it uses a net, and cuts a used flop's D off its
+scan link. The flop's scan input, scan enable, clock and QN link stay, so the chains keep their
+lengths and a test program for release 1.3 still fits. Cells of the group that the fix does not use
+stay on the tie net.
+
+The fix runs the whole sign-off on its own configuration, like any level, and the project's own
+checks. These matter most:
+
+- the frozen check of the base layers, outline, pins, pin order and clock tree against release
+  1.3's final layout
+- setup and hold at SS and FF in both modes, on the fix's extracted wires
+- the bench on the patched RTL, with a new test that fails on release 1.3's RTL and passes with the
+  fix, then gate simulation, coverage and mutants
+- the equivalence checks against the fixed RTL, with each used spare flop paired with its new RTL
+  register
+- structure, crossings (a new synchronizer stage changes the crossing entry) and electrical limits,
+  since an x1 spare gate may now drive a long net
+- the scan shift check through every chain
+- the spare check on the groups that are left complete, including the 25 um rule
+
+Example: a fix in lane 5's requantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Say a fault in lane 5's requantizer is fixed in the RTL by a one-bit register ``flag``, on the
+requantizer's clock and cleared by the core reset, that is loaded with an existing signal ``c``, and
+by one gate that combines ``flag`` with an existing net ``d`` ahead of some of ``d``'s loads. The
+fix needs one gated flop with a synchronous reset and two gates.
+
+Lane 5 is the odd lane of lane pair 2, so its groups are the row 1 groups of band 2: g25, g28 (12.5
+um west of bank 0's pins), g31 (12.5 um east of bank 1's pins at x = 209.80 um) and g34. Each has
+``flop1`` on lane 5's requantize gate.
+We take the one nearest ``c``, ``d`` and ``d``'s loads, say g31, and use ``nand0``, ``nor0`` and
+``flop1``:
+
+===========================  ===============================  ===================================
+Pin                          In release 1.3                   After the fix
+===========================  ===============================  ===================================
+``spare_g31_nand0/A``        ``spare_g31_tielo``              ``c``
+``spare_g31_nand0/B``        ``spare_g31_tielo``              lane 5's synchronized core reset
+``spare_g31_nand0/Y``        open                             ``spare_g31_flop1/D``
+``spare_g31_flop1/D``        chain link, with its SI          ``spare_g31_nand0/Y``
+``spare_g31_flop1/QN``       next chain link                  next chain link and
+                                                              ``spare_g31_nor0/A``
+``spare_g31_nor0/A``         ``spare_g31_tielo``              ``spare_g31_flop1/QN``
+``spare_g31_nor0/B``         ``spare_g31_tielo``              ``d``
+``spare_g31_nor0/Y``         open                             the loads of ``d`` that the fix
+                                                              names, cut from ``d``
+===========================  ===============================  ===================================
+
+The flop stores the NAND of ``c`` and the reset, so its QN is ``c`` from the last requantizer cycle,
+and 0 after a reset because the gate is open in reset. Its clock, SE and SI are not touched.
+
+The checks then see the following. The frozen check finds the same cells in the same places and new
+wires only on M1 to M7. Timing has new paths from ``c`` and the reset through ``nand0`` into the
+flop, and from its QN through ``nor0`` to the loads, on lane 5's gated clock. If the path from ``c``
+is short at FF, ``spare_g31_hold0`` goes in front of ``nand0``, and it is the only delay cell the
+fix has there. The equivalence checks pair ``spare_g31_flop1`` with the RTL's new ``flag`` register
+(clock gate and reset as in the RTL) and find the other 95 spare flops unread, as before. Scan shift
+sees the same chains of the same lengths. The spare check leaves g31 out, because it is no longer
+complete, and should find g30, g32 and g34 within 25 um of each point that g31 served.
+
 Module list
 -----------
 
