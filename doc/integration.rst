@@ -5,9 +5,62 @@ The DRQ slice is delivered as one flat hard macro, ``drq``, for the GEMM core's 
 them sit under each 32 x 32 array, one per eight columns, between the array on the north and the
 writeback staging buffer on the south. These notes list what the integrator needs beyond the
 ports and protocols of the DRQ slice interface. They describe release 1.1, which is release 1.0's
-routed block with one functional ECO, and release 1.2, its 1.2 GHz speed grade. Figures come from the
-sign-off run of release 1.1 (runs/ record *Release 1.1*) unless a line names another run. Release
-1.2 has a section of its own.
+routed block with one functional ECO, release 1.2, its 1.2 GHz speed grade, and release 1.3, its
+function laid out again at 937.5 ps with spare cells for metal-only fixes. Figures come from the
+sign-off run of release 1.1 (runs/ record *Release 1.1*) unless a line names another run. Releases
+1.2 and 1.3 have sections of their own.
+
+Releases
+--------
+
+Every release builds from the same checkout, and all four have release 1.0's outline, pins, pin
+order and M9 supply straps. ``make`` builds them in the order of the table.
+
+=======  =========  =======  ==================  ============================================
+Release  Level      Commit   Built alone by      Layout and views
+=======  =========  =======  ==================  ============================================
+1.0      drq        c1d497b  ``make views``      ``build/flow``, ``build/views``
+1.1      drq_eco    f136ace  ``make eco-all``    ``build/eco/flow``, ``build/eco/views``
+1.2      drq_1200   270757d  ``make grade``      ``build/1200/flow``, ``build/1200/views``
+1.3      drq_spare  pending  ``make spare``      ``build/spare/flow``, ``build/spare/views``
+=======  =========  =======  ==================  ============================================
+
+.. figure pending: commit of release 1.3
+
+Release 1.0 is the layout of commit c1d497b, whose clean checkout gave the release run, with
+documents up to commit 092a2cf. A clone that has the tag ``v1.0`` finds it on 092a2cf, but the
+repository carries no tags, so the commits name the release. This checkout rebuilds release 1.0 to
+the same layout.
+
+Release 1.1 is commit f136ace, whose clean checkout gave the release run. The commits after it
+change documents, make rules that now serve both releases with the same commands, and scripts of
+the ECO in ways that give the same patch file, layout, GDS and views (runs/ record *Release 1.1*),
+and, from commit 674cb5f, the test command and the cores of the sign-off runs (runs/ record *CI: the
+mutant check's start fault*). No layout, view or sign-off figure changes. Release 1.1 is the ECO of
+this checkout on release 1.0's routed database. ``make`` applies ``eco/relu.patch`` (RTL, reference
+model and testbench) to a copy of the sources in ``build/eco/src``, so that ``rtl/`` and ``tb/``
+stay release 1.0's, synthesizes that copy, derives the gate-level patch, and runs the ECO stage and
+the finish stage on release 1.0's final database. The patched design passes the sign-off's design,
+bench (11 runs, with the new ``test=relu``), coverage and mutant checks, in CI beside release
+1.0's.
+
+Release 1.2 is commit 270757d, whose clean checkout gave its release run (runs/ record *Release
+1.2*). Until the work on release 1.3, the commits after it change documents, run records and the
+lock only. ``make GRADE=1200`` runs the same make rules and flow stages on release 1.1's patched
+copy of the sources with ``core_clk`` at 833.3 ps and the settings of ``flow/settings_1200.mk``.
+``make grade`` builds the grade alone, with the floorplan of release 1.0 that its west pins come
+from.
+
+Release 1.3 is laid out by ``make GRADE=spare``, which reads ``flow/settings_spare.mk`` after the
+flow's settings and writes every result under ``build/spare``. It starts from release 1.1's
+synthesized netlist (``build/eco/synth/drq.v``), because synthesis of the same sources with the same
+settings would only repeat, and takes its west pins from release 1.0's floorplan, as the grade does.
+The spare groups are placed by a stage of their own, ``flow/spares.tcl``, between the supply grid
+and the scan flop swap. Its sign-off takes the locked limits of ``signoff/drq_spare.limits.toml``,
+whose frozen table holds release 1.0's final layout. Its release run rebuilds releases 1.0, 1.1 and
+1.2 and compares their final DEFs by sha256 with those of release 1.2's release run.
+
+.. figure pending: sha256 comparison of the final DEFs of releases 1.0 to 1.2 in that run
 
 Release 1.1
 -----------
@@ -103,6 +156,119 @@ block's own static drop is then 2.50% on ``VDD`` (17.5 mV) and 2.30% on ``VSS``,
 the same pessimism as in release 1.1.
 
 ``make grade`` builds the grade into ``build/1200`` and its views into ``build/1200/views``.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.1's function, cycle for cycle, at 937.5 ps, laid out as one design from
+release 1.1's synthesized netlist with 48 groups of spare cells spread over the core. A fault found
+after a chip's base layers are made can then be fixed in M1 to M7 and their vias alone. Releases 1.0
+and 1.1 have no spare cells, so the same fault there would need new masks for every layer. Release
+1.3 drops into release 1.1's place. The DRQ slice plan, section One layout with spare cells (release
+1.3), gives the groups, their grid and clocks, and the utilization, power and hold budgets.
+
+.. figure pending: the run record that this section's figures come from
+
+Ports and footprint
+~~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the ports.
+
+=============================  ====================================================================
+Item                           Release 1.3 against release 1.1
+=============================  ====================================================================
+Ports, pin order, outline      unchanged. The sign-off's frozen check holds the outline, the pins,
+                               the pin order and the M9 straps to release 1.0's final layout, and
+                               the view read-back holds ``drq.lef`` to release 1.1's size and pins.
+                               ``drq_north_pins.txt`` is the same file.
+Supply straps                  unchanged
+Constraints                    release 1.1's, with ``core_clk`` at 937.5 ps
+Cells                          LVT only, as in releases 1.0 and 1.1, so the chip reads no SLVT
+                               cell views for this block
+Layout, netlist                new from placement on. The floorplan is release 1.0's, the logic is
+                               release 1.1's synthesized netlist, and the final netlist adds the
+                               spare cells.
+Timing models, parasitics      new (section Views)
+Scan chains                    longer, because every spare flop is in a chain of its clock
+Latency and throughput         unchanged: nine cycles and one row per cycle
+Views                          the same files, and a list of the spare cells
+=============================  ====================================================================
+
+The spare cells take about 104 um2 (48 groups of about 2.17 um2) in the same core. The utilization
+check counts them with the other cells and the macros, against the same 53% at the floorplan.
+
+.. figure pending: utilization at the floorplan with the spares counted, and placed cells
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds two each of INVx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1 and the scan flop SDFHx1, and
+one each of XOR2x1, BUFx2, the hold delay cell HB4xp67 and the tie cell TIELOx1, all
+``_ASAP7_75t_L`` cells. A cell is named ``spare_gNN_KIND`` (``spare_g31_flop1``, for example), and
+the group's tie net ``spare_gNN_tielo``. Every gate input is on the tie net and no gate output has a
+net, so the spare gates never switch. Every spare cell is fixed. No point of the standard-cell area
+lies more than 25 um from the centre of a complete group.
+
+Each spare flop is in a scan chain of its clock, with D on the net of its own scan input. The flops
+take the clock of the logic around them: lane L's accumulate and requantize clock gates in the lane
+bands, ungated ``core_clk`` in the north row and at band 0's west end, and ``apb_clk`` in the two
+groups over the APB logic and its crossing.
+
+The hand-off views of release 1.3 include a list of the spare cells, with each cell's instance name,
+master and position, and for a flop its clock and chain.
+
+.. figure pending: file name of the spare list among the views
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix is made on release 1.3's routed database. It changes only the wires and vias of M1 to M7, and
+every cell, fill included, stays where it is, as do M8, M9, the outline and the pins. The chip's
+floorplan and supply connection therefore stay as they are, and only the masks of M1 to M7 and
+their vias change over the block.
+
+A fix takes the complete group nearest the logic it changes whose flops have the clock it needs. It
+moves the gate inputs that it uses off the tie net and gives the outputs that it uses a net. A used
+flop has its D cut from its scan link, while its scan input, scan enable, clock and QN link stay, so
+the chains keep their lengths and order and a test program for release 1.3 still fits. The flop has
+QN alone and no reset pin, so a reset goes through a gate in front of D. A new path that is short
+for hold can take the group's one delay cell, because a metal fix cannot add cells. The plan's
+section lists the checks that a fix must pass and works a fix in lane 5's requantizer through them.
+
+Power and IR
+~~~~~~~~~~~~
+
+The supply pins are the same 29 ``VDD`` and 30 ``VSS`` straps on M9, fed from above as for the
+other releases (section Power). The spare gates only leak. The spare flops capture the chain link
+ahead of them in functional operation too, so they switch like the block's other flops and add
+clock and flop power. The plan estimates about 0.2 mW more than release 1.1's 90.47 mW and a static
+drop near release 1.1's 2.23%. The sign-off adds the specification's 2.0 mW for each accumulator
+macro and 0.4 mW for the parameter macro, as in release 1.0, so the same pessimism holds.
+
+.. figure pending: power at the workload by part (clock, flops, logic, leakage, macros, block)
+.. figure pending: static IR drop on VDD and VSS, and the worst point
+
+Timing, latency and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is release 1.1's, so the latency from S0 to the transposer input is exactly nine cycles and
+the throughput one row per cycle. The sign-off's goals hold both. Every port delay and load is
+release 1.1's. The clock trees are new, so the port registers' clock arrival and the slack of each
+port group change, and the view read-back of release 1.3 gives them. Hold at FF should not fall
+below release 1.1's +9.2 ps, because a metal fix can repair hold only with the groups' delay cells.
+
+.. figure pending: setup and hold at SS, TT and FF in both modes
+.. figure pending: mean clock arrival of the port registers at SS, TT and FF, and their spread
+.. figure pending: latency_cycles and rows_per_cycle of the release run
+.. figure pending: worst slack of each port group, block and view, at SS and FF
+
+The plan puts 92 spare flops on ``core_clk``, 11 or 12 in each core chain, and four on ``apb_clk``
+in chain 8, so no chain mixes clocks. The chains are ordered by clock leaf once the clock tree is
+built, as in the other releases, so the test program must take the order and the polarity from the
+scan shift check of the delivered layout (``make spare-final-checks``, which writes
+``scan_chains.svh`` under ``build/spare/checks``).
+
+.. figure pending: flops of each chain, spare flops counted, and the longest shift in cycles
 
 Outline
 -------
@@ -256,8 +422,9 @@ Views
 
 ``make views`` builds every hand-off view of release 1.0 from its final routed database into
 ``build/views``, ``make eco-views`` those of release 1.1 from the ECO's database into
-``build/eco/views``, and ``make grade`` those of release 1.2 into ``build/1200/views``. The table
-below and the read-back in this section are release 1.1's. Release 1.2's are in its own section.
+``build/eco/views``, ``make grade`` those of release 1.2 into ``build/1200/views`` and
+``make spare`` those of release 1.3 into ``build/spare/views``. The table below and the read-back
+in this section are release 1.1's. Those of releases 1.2 and 1.3 are in their own sections.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +436,9 @@ below and the read-back in this section are release 1.1's. Release 1.2's are in 
      - Layout, merged with the standard cells. The nine SRAM macros are empty cells of the same
        names, to be replaced by the memory supplier's layouts at the chip level.
    * - ``drq.lef``
-     - Abstract with the signal pins, obstructions on M1 to M8 and the M9 supply straps as pins
+     - Abstract with the signal pins, obstructions on M1 to M8 and the M9 supply straps as pins.
+       It is the same file in releases 1.0 and 1.1, and the view read-back holds those of
+       releases 1.2 and 1.3 to its size and pins.
    * - ``drq_slow.lib``, ``drq_fast.lib``
      - Timing models at SS (0.63 V, 100 C) and at FF, each written in a session of its own from
        constraints without the input driving cell
@@ -281,6 +450,8 @@ below and the read-back in this section are release 1.1's. Release 1.2's are in 
      - Constraints of the functional and scan shift modes
    * - ``drq_north_pins.txt``
      - Order of the north pins from west to east
+   * - List of spare cells (release 1.3)
+     - Every spare cell's instance name, master and position, and for a flop its clock and chain
 
 The views were read back as the chip will read them (``make check-views`` and
 ``make eco-check-views``). Each corner's model is
@@ -324,12 +495,54 @@ The abstract and the GDS agree with the routed layout: a die of 323.136 x 64.800
 obstructed over the whole block, 29 ``VDD`` and 30 ``VSS`` straps as M9 pins with no obstruction on
 M9, and a label on its layer for every pin in the GDS.
 
-What rests on estimates
------------------------
+Open items
+----------
+
+Releases 1.0, 1.1 and 1.2 are signed off with the items below open or resting on estimates. Release
+1.3 is being built and is not signed off yet.
 
 - The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
   carry a derate of 10%, their power is their Liberty models' power plus the specification's
-  2.0 mW and 0.4 mW (section Power), and the IR figures rest on that power. The GDS holds them as
-  empty cells.
-- The kit's DRC deck runs on 47 of the die's 231 windows in a sign-off run, and the kit has no LVS
-  deck, so the sign-off traces the metal to the cells' pins and extracts no devices.
+  2.0 mW and 0.4 mW (section Power), and the IR figures rest on that power, so they are
+  pessimistic. The GDS holds the macros as empty cells.
+- The kit's DRC deck runs on 47 of the die's 231 windows in a sign-off run, and about 32,000 markers
+  lie in 15 rules that stock ASAP7 blocks break too, which the sign-off does not judge. The kit has
+  no LVS deck, so the sign-off traces the metal to the cells' pins and extracts no devices.
+- The RTL check leaves 600 of 32,016 compare points in the requantizer's multiplier to 20,000
+  random cycles instead of a proof (600 of 31,872 in release 1.0).
+- Two control mutants survive in releases 1.0 to 1.2, and both are equivalent at the ports. One
+  loads the active parameter set (zero point, scale, shift and, from release 1.1 on, the relu flag)
+  on every cycle instead of on the group switch, which gives the same values because the next set
+  is loaded exactly one cycle before every switch. The other loads the parameter word register on
+  every cycle, which differs only after a write, when nothing reads it.
+- At 833.3 ps the locked bench misses the sign-off's mutant 93 (the skid register's last-beat flag
+  held at 0), which it catches at 937.5 ps. The bench ``tests/bench/drq_blocks_tb.sv`` catches it at
+  both periods, but a release run counts the locked bench alone, and by that release 1.2's control
+  mutants stand at 17 of 20, above the bar of 14 (runs/ record *Release 1.2*).
+- The sign-off command's mutant check failed twice to start one of its own bench runs ("Text file
+  busy"), in CI on commit 3506827 and in a rehearsal of release 1.0. It is a fault of ``signoff``
+  1.6d, not of the design, so ``signoff/pending`` lists it for releases 1.0 and 1.1 as rows whose
+  reason starts with ``tool:``. ``make ci`` starts a check that only such rows left open once more
+  in a folder of its own and fails unless it passes there, and a release run, in which an open item
+  fails, has no such allowance. The runs/ record *CI: the mutant check's start fault* gives the
+  cause and the checks.
+- Release 1.2's hold margin at FF is 6.4 ps, against 9.2 ps in release 1.1.
+- Release 1.2's worst ``wb_ready`` capture register is clocked 40.6 ps before the mean arrival of
+  the port registers. The plan aimed at 20 ps, and the path meets with +53.3 ps at SS (view
+  read-back of the block) because the grade's synthesis shortened its logic, so the aim was not
+  pursued further.
+- The outputs of the hold delay cells reach up to 286 ps of slew at SS against the limit of 320 ps
+  (292.2 ps in release 1.2, 8.7% of margin).
+- Some input arcs of the timing models read worse than the block, up to 14.2 ps at SS on the hold
+  of ``drain_data`` in lanes 0 and 1 and 10.2 ps at FF on the setup of ``apb_pwrite`` (section
+  Views). They are on the safe side, and their cause in the model writer was not found.
+- Software written for release 1.0 may have left bit 29 of a field word set, which turns ReLU on
+  from release 1.1 on. The register map could not change, so software must clear it (section
+  Release 1.1).
+- The new flops of release 1.1 join the chains nearest them, so its core chains differ by 18 flops
+  and a shift takes 1,243 cycles instead of 1,226 (section Test).
+- The patch derivation of release 1.1 matches logic by random simulation, which the equivalence
+  proof of the ECO netlist then confirms. It refuses a change whose new logic reaches a port, a
+  macro or a clock gate.
+- The west pins of releases 1.2 and 1.3 are copied from release 1.0's floorplan, so their builds
+  need release 1.0's floorplan first (``make grade`` makes it).
