@@ -182,12 +182,14 @@ views: $(VIEWS)
 
 $(eval $(call final_rules,$(FLOW_DIR),$(GDS_DIR),$(VIEWS_DIR)))
 
-# The README's picture, scaled down from that of release 1.2's layout
+# The README's picture, scaled down from that of release 1.3's layout, and the map of its spare groups
 README_PICTURE = doc/images/$(DESIGN_TOP).png
+SPARES_PICTURE = doc/images/$(DESIGN_TOP)_spares.png
 
-readme-picture: grade
+readme-picture: spare
 	@mkdir -p $(dir $(README_PICTURE))
-	convert $(BUILD)/1200/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(README_PICTURE)
+	convert $(BUILD)/spare/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(README_PICTURE)
+	convert $(BUILD)/spare/gds/$(DESIGN_TOP)_spares.png -resize 1000x -colors 16 $(SPARES_PICTURE)
 
 include scripts/views.mk
 ifeq ($(GRADE),)
@@ -198,6 +200,7 @@ include scripts/spares.mk
 own-checks: check-spares
 own-checks-bad: check-spares-bad
 views: $(SPARE_LIST)
+picture: $(SPARE_PICTURE)
 endif
 
 # Floorplan and scan check, on the last placed DEF
@@ -284,7 +287,8 @@ ci-checks-bad:
 # The test command: the function checks of the sign-off on release 1.0 and on the patched copy of
 # release 1.1, the flow through placement with its own checks, and the early sign-off run on the
 # stitched placement, then the same for release 1.2 with its lock, design and bench checks and for
-# release 1.3 with its lock and design checks and its spare check.
+# release 1.3 with its lock and design checks and its spare check. The last two run side by side,
+# since each is a run of its own from release 1.0's floorplan.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
 ifeq ($(GRADE),)
@@ -294,8 +298,7 @@ endif
 	$(MAKE) ci-flow
 	$(signoff_run) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
 ifeq ($(GRADE),)
-	$(MAKE) grade-ci
-	$(MAKE) spare-ci
+	$(MAKE) -j2 --output-sync=recurse grade-ci spare-ci
 endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command

@@ -3,7 +3,7 @@
 SPARES_CHECK_DIR = $(CHECKS_DIR)/spares
 check_spares = $(openroad_check) scripts/check_spares.tcl
 
-.PHONY: check-spares check-spares-bad spare-list
+.PHONY: check-spares check-spares-bad spare-list spare-picture
 
 check-spares: $(CHECKS_LAYOUT)
 	@mkdir -p $(SPARES_CHECK_DIR)
@@ -52,3 +52,14 @@ $(SPARE_LIST): $(FLOW_DIR)/finish.odb scripts/spare_list.tcl scripts/scan_trace.
 		> $(dir $@)spare_list.log 2>&1 || { tail -5 $(dir $@)spare_list.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@tail -3 $(dir $@)spare_list.log
+
+# Picture of the groups among the macros, for the documents
+SPARE_PICTURE = $(GDS_DIR)/$(DESIGN_TOP)_spares.png
+
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FLOW_DIR)/finish.odb flow/spare_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_FILE=$@ \
+	openroad -no_init -no_splash -exit flow/spare_picture.tcl 2>&1 | tee $(dir $@)spare_picture.log; \
+		test $${PIPESTATUS[0]} -eq 0
