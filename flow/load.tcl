@@ -82,10 +82,28 @@ proc macro_pin_edge {master} {
 
 # Hold repair
 # The kit's hold delay cells are free for this step alone, and the other fractional drives stay barred.
+# Where the settings ask, the input port buffers stay buffers and the repair adds its delay cells
+# behind them. The timing model written from the block read up to 15.7 ps of extra hold at an input
+# whose port buffer had become a delay cell, beyond the views check's bound.
 proc repair_hold {margin} {
+    set port_buffers {}
+    if {[info exists ::env(HOLD_KEEP_PORT_BUFFERS)] && $::env(HOLD_KEEP_PORT_BUFFERS)} {
+        foreach port [[ord::get_db_block] getBTerms] {
+            if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+            foreach term [[$port getNet] getITerms] {
+                if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+                    lappend port_buffers [get_cells [[$term getInst] getName]]
+                }
+            }
+        }
+        set_dont_touch $port_buffers
+    }
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $margin
     set_dont_use $::env(HOLD_DELAY_CELLS)
+    if {[llength $port_buffers]} {
+        unset_dont_touch $port_buffers
+    }
 }
 
 # The equivalence check compares the layout with the RTL, whose scan outputs are tied low, so it gets a

@@ -49,7 +49,7 @@ spares_vars = SPARE_PREFIX SPARE_GRID SPARE_CELLS SPARE_FLOPS SPARE_TIE SPARE_PI
 FOOTPRINT_LEF = build/eco/views/drq.lef
 
 # Synthesis and every layout stage are redone when one of these changes.
-GRADE_VARS = PIN_PLACEMENT_DEF SPARE_PREFIX
+GRADE_VARS = PIN_PLACEMENT_DEF SPARE_PREFIX HOLD_KEEP_PORT_BUFFERS
 
 # Hold
 # A metal fix has only one delay cell a group for hold, so the layout keeps hold at FF at least at
@@ -65,3 +65,7 @@ export SPARE_CONGESTION_REPORT
 # Own checks
 # The utilization at the floorplan counts the spare groups, which the stage after the power grid adds.
 UTILIZATION_STAGE = spares
+
+# Input port buffers stay buffers through hold repair, so that the timing models read the block's
+# input hold within the views check's bound.
+export HOLD_KEEP_PORT_BUFFERS = 1
