@@ -211,8 +211,11 @@ lies more than 25 um from the centre of a complete group.
 
 Each spare flop is in a scan chain of its clock, with D on the net of its own scan input. The flops
 take the clock of the logic around them: lane L's accumulate and requantize clock gates in the lane
-bands, ungated ``core_clk`` in the north row and at band 0's west end, and ``apb_clk`` in the two
-groups over the APB logic and its crossing.
+bands (the pair's even lane in the lower row of groups and its odd lane in the middle row), ungated
+``core_clk`` in the north row and above the parameter macro, and one ``apb_clk`` and one ungated
+``core_clk`` flop in each of the three groups over the APB logic and the crossings, between the
+parameter macro and band 0's pair. A fix that needs an ungated register in the south half moves a
+spare flop's clock pin by metal onto a nearby ungated ``core_clk`` leaf.
 
 The hand-off views of release 1.3 include a list of the spare cells, with each cell's instance name,
 master and position, and for a flop its clock and chain.
@@ -262,8 +265,8 @@ below release 1.1's +9.2 ps, because a metal fix can repair hold only with the g
 .. figure pending: latency_cycles and rows_per_cycle of the release run
 .. figure pending: worst slack of each port group, block and view, at SS and FF
 
-The plan puts 92 spare flops on ``core_clk``, 11 or 12 in each core chain, and four on ``apb_clk``
-in chain 8, so no chain mixes clocks. The chains are ordered by clock leaf once the clock tree is
+Release 1.3 has 93 spare flops on ``core_clk``, 6 to 17 in each core chain, and three on
+``apb_clk`` in chain 8, so no chain mixes clocks. The chains are ordered by clock leaf once the clock tree is
 built, as in the other releases, so the test program must take the order and the polarity from the
 scan shift check of the delivered layout (``make spare-final-checks``, which writes
 ``scan_chains.svh`` under ``build/spare/checks``).

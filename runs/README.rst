@@ -192,3 +192,48 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,533 (7,730 cells, 3,803 macros)
+   * - Release 1.3, run 1: first spares stage
+     - 5603ed5 (before)
+     - detailed placement, DPL-0033 under the partial blockages; then global route
+     - +28.2 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - not run
+     - 11,788 (flow design area)
+   * - Release 1.3, run 2: parameter macro's points moved up only
+     - 5603ed5 (trial settings)
+     - global route, one gcell edge over
+     - not read
+     - not read
+     - not read
+     - 1 track on 1 edge
+     - not run
+     - not read
+   * - Release 1.3, run 3: hold margins of 12 ps
+     - 5603ed5
+     - trial sign-off, 29 pass, record open; the spare gates under ``[[allow]]`` fail structure
+     - +38.7
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 11,799 (flow design area at global route)
+   * - Release 1.3, run 4: clocks by the review, spares kept off first stages
+     - a2ec52d
+     - sign-off, 29 pass, record open (no row yet); view read-back fails at SS by 0.68 ps
+     - +38.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 11,687 (7,884 cells, 3,803 macros)
+   * - Release 1.3, run 5: port buffers kept through hold repair
+     - 6cd02d4
+     - views read back within bounds; release run
+     - +32.6 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0
+     - not run here
+     - 11,758 (flow design area)
