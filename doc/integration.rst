@@ -217,10 +217,10 @@ bands (the pair's even lane in the lower row of groups and its odd lane in the m
 parameter macro and band 0's pair. A fix that needs an ungated register in the south half moves a
 spare flop's clock pin by metal onto a nearby ungated ``core_clk`` leaf.
 
-The hand-off views of release 1.3 include a list of the spare cells, with each cell's instance name,
-master and position, and for a flop its clock and chain.
-
-.. figure pending: file name of the spare list among the views
+The hand-off views of release 1.3 include ``drq_spares.csv``, a list of the spare cells with each
+cell's group, instance name, master, origin and orientation, and for a flop its clock port, clock
+gate, chain and position in the chain (``make spare-list``, written by ``scripts/spare_list.tcl``
+from the final DEF). A picture of the groups among the macros is ``doc/images/drq_spares.png``.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -453,7 +453,7 @@ in this section are release 1.1's. Those of releases 1.2 and 1.3 are in their ow
      - Constraints of the functional and scan shift modes
    * - ``drq_north_pins.txt``
      - Order of the north pins from west to east
-   * - List of spare cells (release 1.3)
+   * - ``drq_spares.csv`` (release 1.3)
      - Every spare cell's instance name, master and position, and for a flop its clock and chain
 
 The views were read back as the chip will read them (``make check-views`` and

@@ -837,6 +837,12 @@ parameter macro and band 0's bank 0, beside g06 and g07, and g01 north above the
 The spares stage finds the core, the macros by master, their halos and their pin edges by query, so
 no position is typed in.
 
+.. image:: images/drq_spares.png
+   :alt: The 48 spare groups of release 1.3 among the macros: three rows along the strip, the groups
+         beside each accumulator pair 12.5 um off its pins, three groups in the channel east of the
+         parameter macro and one above it
+
+
 Around each group a partial placement blockage, the group's box grown by 2.16 um on each side, caps
 the placement density at 60%, the placer's target density. Cells around a group are then packed no
 tighter than elsewhere, and the group's wiring can find its tracks later. The blockages steer global

@@ -89,7 +89,7 @@ The own checks of the grade printed:
    Scan chain 0: core_clk, 1231 flops
    Scan chain 8: apb_clk, 308 flops
    Floorplan check: pass
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence: EQUIVALENT (exit 0)
 
 The view read-backs of the three releases passed (460 s), the grade's with its abstract held to
 release 1.1's size and 446 pins, and its port slacks equal those in the integration notes. Every bad
