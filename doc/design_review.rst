@@ -411,7 +411,7 @@ gates, an APB-side fix, and what each sign-off check sees before and after a fix
 fixed. The own checks named here run on release 1.3's final layout with ``make spare-final-checks``,
 and their bad inputs with ``make spare-final-checks-bad``. The spare check (``check-spares``) and its
 bad inputs also run in CI on the stitched placement (``make spare-ci``). The status column gives the
-run of release 1.3 that the README names.
+release run of release 1.3 on commit 6cd02d4, which the README names (runs/ record *Release 1.3*).
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +430,11 @@ run of release 1.3 that the README names.
      - serious
      - The stitcher takes the spare flops into the chains. They carry no dont_touch (they are fixed,
        and the spare check holds their master), so the tree builder and hold repair reach them too.
-       The core chains grow by 6 to 17 flops each, about 12 on average.
+       Each core chain takes 3 to 16 of them, 11.6 on average.
      - own check ``check-scan-shift`` with the spare flops counted per chain, sign-off structure and
        constrained checks of ``drq_spare``
-     - not run yet
+     - passes: every chain shifts, 3 to 16 spare flops in each core chain; structure and constrained
+       pass (release run of 6cd02d4)
    * - K2
      - A spare flop with D tied low has no clocked arrival at D, so its 96 D pins are unconstrained
        endpoints in each mode, and the flow fails on its first run.
@@ -442,7 +443,7 @@ run of release 1.3 that the README names.
        captures known data. A fix cuts that one link.
      - own check ``check-scan-shift``, sign-off constrained check, the flow's unconstrained-endpoint
        check in ``make spare-ci``
-     - not run yet
+     - passes: constrained 19 of 19, every spare D on its scan input (release run)
    * - K3
      - With every spare flop on ``core_clk``, a fix that adds an APB-side register (a third
        synchronizer stage, a registered ``apb_pslverr``) has no flop on its clock, and a spare moved
@@ -453,7 +454,8 @@ run of release 1.3 that the README names.
        ``apb_clk`` chain, and ``flop1`` on the ungated ``core_clk`` (R3).
      - own check ``check-spares`` (clock and chain of each spare flop), ``make
        spare-final-checks-bad`` (a spare flop on the wrong clock or out of its chain)
-     - not run yet
+     - passes: 3 ``apb_clk`` spare flops in chain 8; the clock and unchained bad cases fail (release
+       run)
    * - K4
      - A fix adding a register to lane 5's requantizer needs its clock gate's clock. An ungated
        spare needs a hold mux plus reset gating, six of the group's gates, and spills into the next
@@ -465,7 +467,8 @@ run of release 1.3 that the README names.
        for a hold mux where one is still needed.
      - own check ``check-spares`` (clock of each spare flop by band), ``make
        spare-final-checks-bad``
-     - not run yet
+     - passes: 28 accumulate and 28 requantize spare flops on their lanes' gates; the clock bad case
+       fails (release run)
    * - K5
      - Groups near the loop logic landed in the 118% hot spot at the accumulator macro pins, where a
        later fix finds no tracks without moving cells, or a forward-select fix detours about 40 um
@@ -476,7 +479,7 @@ run of release 1.3 that the README names.
        stays below 100%.
      - global-route congestion at the groups in every run record, the distance rule of
        ``check-spares`` (bad input: a group moved away)
-     - not run yet
+     - passes: worst group 91.9% (g07), no overflow in the final congestion report (release run)
    * - K6
      - The utilization was worked out over the standard-cell area alone, while the 53% counts the
        macros.
@@ -484,14 +487,14 @@ run of release 1.3 that the README names.
      - Restated as (cells + macros) / core: 53.0% for release 1.1's function at the floorplan plus
        0.54 points of spares, about 53.6%.
      - own check ``check-utilization`` on release 1.3's floorplan, spares counted
-     - not run yet
+     - passes: 53.56% at the spares stage (release run)
    * - K7
      - A metal fix cannot add hold cells, and release 1.1 had only +9.2 ps of hold at FF.
      - medium
      - One hold delay cell (``HB4xp67``) in each group, and hold at FF kept at or above release
        1.1's +9.2 ps.
      - sign-off slack of ``drq_spare``, hold at FF in ``func`` and ``shift``
-     - not run yet
+     - passes: +12.25 ps at FF in both modes (release run)
    * - K8
      - The final netlist has 96 registers that the synthesized one lacks. With ``scan_en`` at 0
        nothing reads them, but how the equivalence checks pair them is not known until they run.
@@ -499,7 +502,8 @@ run of release 1.3 that the README names.
      - None in the design. The first full run shows the pairing.
      - sign-off equiv and rtl checks of ``drq_spare`` and ``make spare-equiv``, in the first full
        run
-     - not run yet
+     - passes: sign-off equiv and rtl pass, and the equivalence checker gives EQUIVALENT with
+       registers free (release run)
 
    * - R1
      - The lane-band groups have no ungated ``core_clk`` flop, while the south half also holds
@@ -519,7 +523,7 @@ run of release 1.3 that the README names.
      - The groups moved off the accumulator pins take the lane rule wherever they land, so g06 and
        g09 serve lane 0 and g07 and g10 lane 1.
      - ``check-spares`` (clock of each spare flop), ``make spare-final-checks-bad`` (clock case)
-     - not run yet
+     - passes: g06 and g09 on lane 0, g07 and g10 on lane 1 (release run)
    * - R3
      - The plan's APB example, a third stage on the APB request, needs a ``core_clk`` flop, because
        the request synchronizer sits in the responder on ``core_clk``.
@@ -528,7 +532,7 @@ run of release 1.3 that the README names.
        for the ``apb_clk`` flop and the request synchronizer for the ``core_clk`` one, and says that
        the crossing entry then names three stages.
      - ``check-spares``; the sign-off crossings check of a later fix
-     - not run yet
+     - passes: spare check (release run); the crossing entry of a later fix not run
    * - R4
      - A spare's D is a functional load of the flop ahead of it in its chain. Behind a
        synchronizer's first stage it gives that stage a second load, and the crossing check fails.
@@ -536,7 +540,7 @@ run of release 1.3 that the README names.
      - The stitcher and the reordering after the tree move a spare ahead of any first stage it
        would follow, and no chain ends on a spare.
      - sign-off crossings check of ``drq_spare``
-     - not run yet
+     - passes: sign-off crossings 7 of 7 (release run)
    * - R5
      - The router also moves neighbouring wires and clock trunks, so a fix routed like release 1.1's
        ECO shifts hold and skew well beyond its own nets.
@@ -561,7 +565,7 @@ run of release 1.3 that the README names.
        and a fix script names nets by register and spare names. No placement digest is committed
        and no ``[[rebuilt]]`` entry holds it.
      - release run of release 1.3 (sha256 of the final DEF)
-     - not run yet
+     - in part: the release run's final DEF equals run 5's by sha256; no placement digest
    * - R8
      - Spare gates with tied inputs may need no entry in the sign-off, and an allowed name that
        matches nothing fails.
@@ -585,14 +589,14 @@ run of release 1.3 that the README names.
      - In part. Demand at every group is judged after the tree and repairs, at global route, and the
        flow stops before detailed routing at 100%. Free tracks on the routed layout are not measured.
      - ``flow/spare_congestion.tcl`` in every run, figures in the run record
-     - not run yet
+     - in part: worst group 91.9% at global route (release run); free tracks not measured
    * - R11
      - The +9.2 ps of FF hold was prose only.
      - minor
      - Two goals in ``drq_spare.toml`` hold the FF hold slack of each mode at 9.2 ps or more, and the
        flow's hold repairs keep 12 ps.
      - sign-off goals check of ``drq_spare``
-     - not run yet
+     - passes: goals 6 of 6 (release run)
    * - R12
      - The plan's synthesized area (6,337 um2) was below release 1.0's, and the margin to 54% was
        not given.
@@ -600,4 +604,4 @@ run of release 1.3 that the README names.
      - The plan now gives the measured 6,420.7 um2 of release 1.1's netlist, 53.02% at the floorplan,
        53.56% with the spares and 84 um2 below 54%.
      - ``check-utilization`` on the spares stage
-     - not run yet
+     - passes: 53.56% (release run)

@@ -22,10 +22,8 @@ Release  Level      Commit   Built alone by      Layout and views
 1.0      drq        c1d497b  ``make views``      ``build/flow``, ``build/views``
 1.1      drq_eco    f136ace  ``make eco-all``    ``build/eco/flow``, ``build/eco/views``
 1.2      drq_1200   270757d  ``make grade``      ``build/1200/flow``, ``build/1200/views``
-1.3      drq_spare  pending  ``make spare``      ``build/spare/flow``, ``build/spare/views``
+1.3      drq_spare  6cd02d4  ``make spare``      ``build/spare/flow``, ``build/spare/views``
 =======  =========  =======  ==================  ============================================
-
-.. figure pending: commit of release 1.3
 
 Release 1.0 is the layout of commit c1d497b, whose clean checkout gave the release run, with
 documents up to commit 092a2cf. A clone that has the tag ``v1.0`` finds it on 092a2cf, but the
@@ -60,7 +58,10 @@ and the scan flop swap. Its sign-off takes the locked limits of ``signoff/drq_sp
 whose frozen table holds release 1.0's final layout. Its release run rebuilds releases 1.0, 1.1 and
 1.2 and compares their final DEFs by sha256 with those of release 1.2's release run.
 
-.. figure pending: sha256 comparison of the final DEFs of releases 1.0 to 1.2 in that run
+Release 1.3 is commit 6cd02d4, whose clean checkout gave its release run (runs/ record *Release
+1.3*). That run rebuilt releases 1.0, 1.1 and 1.2 to final DEFs equal by sha256 to those of release
+1.2's release run (aaa0e9a0..., ed6587d7... and 4938d800...), and release 1.3 to 9792881e..., the
+layout of run 5 in the record *Release 1.3: one layout with spare cells*.
 
 Release 1.1
 -----------
@@ -167,7 +168,8 @@ and 1.1 have no spare cells, so the same fault there would need new masks for ev
 1.3 drops into release 1.1's place. The DRQ slice plan, section One layout with spare cells (release
 1.3), gives the groups, their grid and clocks, and the utilization, power and hold budgets.
 
-.. figure pending: the run record that this section's figures come from
+The figures in this section come from release 1.3's release run on commit 6cd02d4 (runs/ record
+*Release 1.3*).
 
 Ports and footprint
 ~~~~~~~~~~~~~~~~~~~
@@ -197,7 +199,10 @@ Views                          the same files, and a list of the spare cells
 The spare cells take about 104 um2 (48 groups of about 2.17 um2) in the same core. The utilization
 check counts them with the other cells and the macros, against the same 53% at the floorplan.
 
-.. figure pending: utilization at the floorplan with the spares counted, and placed cells
+With the spares counted, the utilization at the floorplan is 53.56% (6,524.9 um2 of cells and
+3,803.3 um2 of macros in the core's 19,282.0 um2), 84 um2 under 54%, against 53.02% for release
+1.1's netlist alone. The final layout has 50,378 placed cells and 7,903.0 um2 of standard cells
+(release 1.1: 49,183 and 7,808.5 um2).
 
 Spare cells
 ~~~~~~~~~~~
@@ -248,8 +253,11 @@ clock and flop power. The plan estimates about 0.2 mW more than release 1.1's 90
 drop near release 1.1's 2.23%. The sign-off adds the specification's 2.0 mW for each accumulator
 macro and 0.4 mW for the parameter macro, as in release 1.0, so the same pessimism holds.
 
-.. figure pending: power at the workload by part (clock, flops, logic, leakage, macros, block)
-.. figure pending: static IR drop on VDD and VSS, and the worst point
+At the workload (``test=workload``, TT) the block draws 90.92 mW, 0.44 mW more than release 1.1:
+5.90 mW of clock (5.68), 14.03 mW of flops (13.92), 4.58 mW of combinational logic (4.46), 1.22 mW
+of leakage in all (1.22) and 66.42 mW from the macros with the specification's figures on top
+(66.41). The static drop is 2.23% on ``VDD`` (15.6 mV) and 2.05% on ``VSS`` (14.3 mV), at lane
+pair 3's bank 0 macro, the same as release 1.1's, against 3%.
 
 Timing, latency and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,18 +268,59 @@ release 1.1's. The clock trees are new, so the port registers' clock arrival and
 port group change, and the view read-back of release 1.3 gives them. Hold at FF should not fall
 below release 1.1's +9.2 ps, because a metal fix can repair hold only with the groups' delay cells.
 
-.. figure pending: setup and hold at SS, TT and FF in both modes
-.. figure pending: mean clock arrival of the port registers at SS, TT and FF, and their spread
-.. figure pending: latency_cycles and rows_per_cycle of the release run
-.. figure pending: worst slack of each port group, block and view, at SS and FF
+Slack at sign-off, in ps (release 1.1 in brackets):
 
-Release 1.3 has 93 spare flops on ``core_clk``, 6 to 17 in each core chain, and three on
+=======  ===============  ===============  ===============  ===============
+Corner   func setup       func hold        shift setup      shift hold
+=======  ===============  ===============  ===============  ===============
+SS       +38.4 (+56.8)    +36.2 (+30.8)    +763.3 (+745.3)  +36.2 (+29.6)
+TT       +176.7 (+194.7)  +20.8 (+16.2)    +818.4 (+808.2)  +20.8 (+15.8)
+FF       +241.2 (+249.5)  +12.3 (+9.5)     +847.7 (+841.3)  +12.3 (+9.2)
+=======  ===============  ===============  ===============  ===============
+
+The worst setup path is lane 3's accumulate loop, and the worst hold path a scan link from
+``spare_g05_flop1`` at FF. The port registers of ``core_clk`` are clocked 256.1 ps after the edge at
+SS, 191.9 ps at TT and 156.2 ps at FF on average, and lie within 8.3 ps of that mean (release 1.1:
+255.4, 190.7 and 154.6 ps, within 11.2 ps). ``apb_clk``'s are clocked 83.0, 61.4 and 49.6 ps after
+its edge. The release run's bench gives ``latency_cycles`` 9 and ``rows_per_cycle`` 1.0.
+
+The views were read back as those of release 1.0 are (``make spare-check-views``). Worst slack of
+each port group with the block's own budgets, in ps:
+
+=============  =====  ========  ========  ========  ========
+Ports          Check  SS block  SS view   FF block  FF view
+=============  =====  ========  ========  ========  ========
+Drain inputs   setup  311.21    313.31    439.95    442.24
+Drain inputs   hold   65.28     64.07     28.47     26.67
+drain_ready    setup  347.17    345.89    419.35    417.30
+drain_ready    hold   113.43    115.89    54.64     56.82
+wb_data        setup  241.43    239.74    366.19    364.12
+wb_data        hold   134.98    137.62    67.22     69.35
+wb_valid       setup  229.73    228.49    357.36    355.17
+wb_valid       hold   220.01    222.61    109.50    111.54
+wb_ready       setup  66.59     68.69     242.72    244.74
+wb_ready       hold   88.99     83.19     39.48     34.63
+APB inputs     setup  4296.43   4296.37   4609.86   4609.88
+APB inputs     hold   48.69     49.84     19.65     20.20
+APB outputs    setup  4654.85   4654.69   4806.49   4806.15
+APB outputs    hold   128.09    129.31    64.50     65.28
+=============  =====  ========  ========  ========  ========
+
+No port reads more than 2.74 ps better in the model than in the block. Some read worse, on the
+safe side: up to 13.38 ps at SS and 8.42 ps at FF on the hold of ``drain_data[5]``, and 13.16 ps at
+SS on the hold of ``apb_psel``. Against release 1.1, ``wb_ready`` has 27.0 ps less setup slack at
+SS (66.6 against 93.6 ps) and the drain inputs 14.6 ps less, and the drain inputs' hold slack at SS
+rose from 37.8 to 65.3 ps. The new clock tree and placement move these; the cause of each port's
+move was not traced.
+
+Release 1.3 has 93 spare flops on ``core_clk``, 3 to 16 in each core chain, and three on
 ``apb_clk`` in chain 8, so no chain mixes clocks. The chains are ordered by clock leaf once the clock tree is
 built, as in the other releases, so the test program must take the order and the polarity from the
 scan shift check of the delivered layout (``make spare-final-checks``, which writes
 ``scan_chains.svh`` under ``build/spare/checks``).
 
-.. figure pending: flops of each chain, spare flops counted, and the longest shift in cycles
+The eight core chains have 1,243 or 1,244 flops, spare flops counted (15, 12, 14, 14, 15, 4, 3 and
+16 of them), and chain 8 has 311, so a shift takes 1,244 cycles, one more than release 1.1's 1,243.
 
 Outline
 -------
@@ -501,8 +550,7 @@ M9, and a label on its layer for every pin in the GDS.
 Open items
 ----------
 
-Releases 1.0, 1.1 and 1.2 are signed off with the items below open or resting on estimates. Release
-1.3 is being built and is not signed off yet.
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off with the items below open or resting on estimates.
 
 - The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
   carry a derate of 10%, their power is their Liberty models' power plus the specification's
@@ -513,7 +561,7 @@ Releases 1.0, 1.1 and 1.2 are signed off with the items below open or resting on
   no LVS deck, so the sign-off traces the metal to the cells' pins and extracts no devices.
 - The RTL check leaves 600 of 32,016 compare points in the requantizer's multiplier to 20,000
   random cycles instead of a proof (600 of 31,872 in release 1.0).
-- Two control mutants survive in releases 1.0 to 1.2, and both are equivalent at the ports. One
+- Two control mutants survive in releases 1.0 to 1.3, and both are equivalent at the ports. One
   loads the active parameter set (zero point, scale, shift and, from release 1.1 on, the relu flag)
   on every cycle instead of on the group switch, which gives the same values because the next set
   is loaded exactly one cycle before every switch. The other loads the parameter word register on
@@ -547,5 +595,18 @@ Releases 1.0, 1.1 and 1.2 are signed off with the items below open or resting on
 - The patch derivation of release 1.1 matches logic by random simulation, which the equivalence
   proof of the ECO netlist then confirms. It refuses a change whose new logic reaches a port, a
   macro or a clock gate.
+- No metal-only fix has been made on release 1.3's layout. The plan's fix flow (route only the
+  fix's nets with the rest held, the clock tree frozen, the whole sign-off on a configuration of
+  the fix) is untried, and so are the recipe for an ungated ``core_clk`` flop in the south half and
+  the count of free tracks around a group on the routed layout (design review, R1, R5, R6, R10).
+- In release 1.3's global route, the incremental router reported an overflow of 22 tracks after
+  the hold repair, before its rerouting passes, and printed no figure after them. Detailed routing
+  ended with no violation and the sign-off's routing check passed, but that overflow was not read.
+- The spare check's distance rule bites only when a group at the edge of the grid goes missing,
+  as in its bad case, which takes away g47 at the north-east corner. A group missing inside the
+  grid leaves its place about one grid pitch (20 um) from its neighbours, within 25 um. The
+  check's contents rule finds any missing cell of any group.
+- Chains 5 and 6 of release 1.3 hold only 4 and 3 spare flops, against 12 to 16 in the other core
+  chains, and the stitcher's reason was not studied. It changes no chain length.
 - The west pins of releases 1.2 and 1.3 are copied from release 1.0's floorplan, so their builds
   need release 1.0's floorplan first (``make grade`` makes it).

@@ -237,3 +237,12 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - not run here
      - 11,758 (flow design area)
+   * - Release 1.3, release run (record *Release 1.3*)
+     - 6cd02d4
+     - SIGNOFF PASS for the four releases, ``--release`` of release 1.3 passes, views and bad cases
+     - +38.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 11,706 (7,903 cells, 3,803 macros)

@@ -50,3 +50,20 @@ drq_eco,setup_slack_ns,0.056802
 drq_eco,synth_cells,41980
 drq_eco,timed_endpoints,42704
 drq_eco,wire_length_um,321371
+drq_spare,bench_latency_cycles,9
+drq_spare,bench_rows_per_cycle,1
+drq_spare,bench_traffic_end_ns,5574.5
+drq_spare,bench_traffic_start_ns,2589.8
+drq_spare,cell_area_um2,7902.97
+drq_spare,core_area_um2,19282
+drq_spare,die_area_um2,20939.2
+drq_spare,excepted_endpoints,1220
+drq_spare,exceptions,10
+drq_spare,hold_slack_ns,0.012253
+drq_spare,max_delays_ns,0.9375
+drq_spare,period_ns,0.9375
+drq_spare,power_mw,90.9156
+drq_spare,setup_slack_ns,0.038363
+drq_spare,synth_cells,41980
+drq_spare,timed_endpoints,43088
+drq_spare,wire_length_um,326967
