@@ -571,7 +571,8 @@ release run of release 1.3 on commit 6cd02d4, which the README names (runs/ reco
        matches nothing fails.
      - minor
      - Tried: a structure run with the spare gates allowed as constant outputs failed on eight
-       names that match no finding, and the run without them passes. The configuration lists none.
+       names that match no finding, and the run without them passes. The configuration lists no
+       entry, and names the spare gates in a comment with the reason.
      - sign-off structure check of ``drq_spare``, and the trial run in the run record
      - passes
    * - R9

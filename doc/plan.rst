@@ -945,10 +945,11 @@ What the sign-off sees
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The spare gates have their inputs tied and no loads. The sign-off's structure check takes such
-tied-off cells for spares and reports no constant output for them, so the configuration lists none.
-A trial configuration that listed them by instance name as allowed constant outputs failed the
-structure check, because an allowed name that matches no finding fails. The configuration therefore
-lists nothing under ``[[allow]]``.
+tied-off cells for spares and reports no constant output for them. A trial configuration that
+listed them by instance name as allowed constant outputs failed the structure check, because an
+allowed name that matches no finding fails. The configuration therefore lists nothing under
+``[[allow]]``, and names the spare gates' constant outputs by instance name, with the reason, in a
+comment that the sign-off does not read.
 
 The final netlist has 96 registers that the synthesized one lacks. With ``scan_en`` at 0 nothing
 reads them, because their QN drives only the next scan input, so the equivalence holds. In the

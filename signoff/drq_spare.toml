@@ -92,6 +92,17 @@ plusargs = ["+test=skid", "+test=stalls"]
 [power]
 workload = "test=workload"
 
+# Spare gates with constant outputs, by instance name, NN from 00 to 47 (48 groups, 624 gates):
+#   spare_gNN_inv0 spare_gNN_inv1 spare_gNN_nand0 spare_gNN_nand1 spare_gNN_nor0 spare_gNN_nor1
+#   spare_gNN_aoi0 spare_gNN_aoi1 spare_gNN_oai0 spare_gNN_oai1 spare_gNN_xor0 spare_gNN_buf0
+#   spare_gNN_hold0, and the tie cell spare_gNN_tie, whose output is the group's net spare_gNN_tielo
+# Reason: spare cells for metal-only fixes. Every gate input is on its group's tie net and no gate
+# output has a net, so these outputs never switch until a fix connects them. The list stands here as
+# a comment and not as [[allow]] entries: the structure check takes tied-off cells for spares and
+# finds nothing to allow, and an allowed name that matches no finding fails the check (runs/ record
+# Release 1.3: one layout with spare cells, run 3). The spare check (scripts/check_spares.tcl) holds
+# each of these cells to its tie net and its open output.
+
 # A metal fix has only one delay cell a spare group for hold, so hold at FF stays at least at release
 # 1.1's +9.2 ps
 [[goal]]
