@@ -197,6 +197,7 @@ include eco/eco.mk
 endif
 ifneq ($(SPARE_STAGE),)
 include scripts/spares.mk
+include flow/metal_fix.mk
 own-checks: check-spares
 own-checks-bad: check-spares-bad
 views: $(SPARE_LIST)

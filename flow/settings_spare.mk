@@ -69,3 +69,13 @@ UTILIZATION_STAGE = spares
 # Input port buffers stay buffers through hold repair, so that the timing models read the block's
 # input hold within the views check's bound.
 export HOLD_KEEP_PORT_BUFFERS = 1
+
+# Practice metal-only fix (make spare-metal-fix)
+# Two spare inverters in front of D of a register of lane 5's requantizer, from the group nearest it.
+# The register keeps its function, so the same bench and proofs apply. A fix may change wires and vias
+# of these layers only.
+export METAL_FIX_NAME = fix1
+export METAL_FIX_REGISTER = g_lane[5].u_lane.u_requantize.relu_s6$$_DFF_P_
+export METAL_FIX_GATES = inv0 inv1
+METAL_FIX_LAYERS = M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
+metal_fix_vars = METAL_FIX_NAME METAL_FIX_REGISTER METAL_FIX_GATES SPARE_PREFIX

@@ -9,8 +9,9 @@ the floorplan check on each final layout, and the equivalence of the ECO's, the 
 1.3's final netlists), ``signoff run signoff/drq_spare.toml --release`` once ``make signoff`` had
 written release 1.3's rows into ``runs/signoff.csv``, every bad case, and the view read-backs of the
 four releases. A CI run (``.ci/run`` on a clean clone of the same commit, empty home folder,
-``CI=true``) went on beside ``make signoff``. The later commits change documents, run records and the
-pending list only (section Pending list below).
+``CI=true``) went on beside ``make signoff``. The later commits change documents, run records, release
+1.3's rows in ``runs/signoff.csv`` and a comment in its sign-off configuration, none of which the
+layout or a check reads.
 
 Layouts
 -------
