@@ -514,7 +514,7 @@ release run of release 1.3 on commit 6cd02d4, which the README names (runs/ reco
        ungated ``core_clk`` flop. The plan gives the recipe for the rest: a fix moves a spare flop's
        clock pin by metal onto a nearby ungated ``core_clk`` leaf, in the same chains. The spare
        check measures distance to complete groups, not to flops of each clock.
-     - plan only; no practice fix has been made
+     - plan only; the practice fix keeps the logic and uses no spare flop
      - open
    * - R2
      - Lanes 0 and 1 had one gated group each, because the groups moved off band 0's bank 0 pins
@@ -547,16 +547,19 @@ release run of release 1.3 on commit 6cd02d4, which the README names (runs/ reco
      - medium
      - The plan has a fix route only its own nets, with the rest held as special nets, and its
        configuration keep the clock tree frozen with a goal on the nets rerouted.
-     - plan only; no practice fix has been made
-     - open
+     - practice metal-only fix (``make spare-metal-fix``, runs/ record *Release 1.3: a practice
+       metal-only fix*)
+     - in part: the router rewired only the practice fix's four nets and no clock net; holding the
+       other wires as special nets was not needed there and is untried
    * - R6
      - The plan listed only some of the checks that a fix must pass, and nothing held M8 and M9.
      - medium
      - A fix runs the whole sign-off on its own configuration. Its frozen check keeps base layers,
        outline, pins, pin order and clock tree, with M8, M9 and their vias listed, and goals of no
        cell added or moved.
-     - plan only; no practice fix has been made
-     - open
+     - practice metal-only fix: ``check_metal_fix.py`` and the sign-off of ``drq_spare_fix``
+     - in part: SIGNOFF PASS; cells, fill, pins, supply wiring and M8 and M9 held by the own check
+       (its moved-cell case fails); no frozen entry for the clock tree or goal on rerouted nets
    * - R7
      - A metal fix is valid only on the taped-out base layers, and ``make signoff`` rebuilds release
        1.3 from its commit.

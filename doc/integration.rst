@@ -243,6 +243,14 @@ QN alone and no reset pin, so a reset goes through a gate in front of D. A new p
 for hold can take the group's one delay cell, because a metal fix cannot add cells. The plan's
 section lists the checks that a fix must pass and works a fix in lane 5's requantizer through them.
 
+``make spare-metal-fix`` shows the steps on the delivered layout as a scripted stage
+(``flow/metal_fix.tcl``, settings ``METAL_FIX_*`` in ``flow/settings_spare.mk``): it takes the
+nearest group whose gates are still spare, moves their pins by netlist edits, destroys the wires of
+the nets whose pins changed, routes them again incrementally, and writes a final layout that
+``scripts/check_metal_fix.py`` compares with the release's (no cell, pin or supply wire changed, the
+layers of the changed shapes). Its practice fix keeps the logic; a real fix adds its own RTL, bench
+cases and equivalence target.
+
 Power and IR
 ~~~~~~~~~~~~
 
@@ -595,10 +603,13 @@ Releases 1.0, 1.1, 1.2 and 1.3 are signed off with the items below open or resti
 - The patch derivation of release 1.1 matches logic by random simulation, which the equivalence
   proof of the ECO netlist then confirms. It refuses a change whose new logic reaches a port, a
   macro or a clock gate.
-- No metal-only fix has been made on release 1.3's layout. The plan's fix flow (route only the
-  fix's nets with the rest held, the clock tree frozen, the whole sign-off on a configuration of
-  the fix) is untried, and so are the recipe for an ungated ``core_clk`` flop in the south half and
-  the count of free tracks around a group on the routed layout (design review, R1, R5, R6, R10).
+- One practice metal-only fix has been made on release 1.3's layout: two spare inverters of group
+  g28 in front of a lane 5 requantizer register, which keep the logic. The router rewired only its
+  four nets, on M1 to M4 and V1 to V3, no cell moved, and its sign-off passed (runs/ record *Release
+  1.3: a practice metal-only fix*). A fix that changes the logic, uses a spare flop or needs the
+  other wires held as special nets is untried, and so are the recipe for an ungated ``core_clk``
+  flop in the south half and the count of free tracks around a group on the routed layout (design
+  review, R1, R5, R6, R10).
 - In release 1.3's global route, the incremental router reported an overflow of 22 tracks after
   the hold repair, before its rerouting passes, and printed no figure after them. Detailed routing
   ended with no violation and the sign-off's routing check passed, but that overflow was not read.

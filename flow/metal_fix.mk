@@ -48,4 +48,4 @@ metal-fix-equiv: $(FIX_FLOW)/metal_fix.odb
 
 # The whole sign-off of the fixed layout, against the same locked limits
 metal-fix-signoff: metal-fix design
-	$(signoff_run) $(FIX_CONFIG) --out $(FIX_DIR)/signoff/$(LEVEL)_fix
+	$(signoff_run) $(FIX_CONFIG) --record --out $(FIX_DIR)/signoff/$(LEVEL)_fix

@@ -84,6 +84,17 @@ lassign $best group gates
 puts [format "Metal fix %s: %s of group %s, %.2f um from %s" $fix_name [join $gate_kinds ", "] $group \
     $best_distance $register_name]
 
+# The paths through the register's D before the fix, late and early
+proc report_fix_paths {report register_name stage} {
+    set paths [open $report a]
+    puts $paths "$stage: paths to $register_name/D"
+    close $paths
+    foreach delay {max min} {
+        report_checks -to [get_pins $register_name/D] -path_delay $delay -fields {slew cap} -digits 1 >> $report
+    }
+}
+report_fix_paths $report $register_name before
+
 # Edit
 # The router keeps every wire of the nets that do not change. A net changes when it gains or loses a
 # pin: the D net, the group's tie net and the new nets between the gates.
@@ -160,12 +171,6 @@ report_scene_slack $report after
 report_loop_groups $report after
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# The paths through the fix, late and early
-set paths [open $report a]
-puts $paths "paths to $register_name/D"
-close $paths
-foreach delay {max min} {
-    report_checks -to [get_pins $register_name/D] -path_delay $delay -fields {slew cap} -digits 1 >> $report
-}
+report_fix_paths $report $register_name after
 
 write_equivalence_netlist $out.equiv.v

@@ -246,3 +246,12 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,706 (7,903 cells, 3,803 macros)
+   * - Release 1.3, practice metal-only fix (record *Release 1.3: a practice metal-only fix*)
+     - 6bdcfa1
+     - sign-off of ``drq_spare_fix``: SIGNOFF PASS; 4 nets rewired on M1 to M4 alone, no cell moved
+     - +38.4
+     - 0
+     - +12.3
+     - not run (incremental route of 4 nets)
+     - 0
+     - 11,706 (7,903 cells, 3,803 macros)

@@ -67,3 +67,20 @@ drq_spare,setup_slack_ns,0.038363
 drq_spare,synth_cells,41980
 drq_spare,timed_endpoints,43088
 drq_spare,wire_length_um,326967
+drq_spare_fix,bench_latency_cycles,9
+drq_spare_fix,bench_rows_per_cycle,1
+drq_spare_fix,bench_traffic_end_ns,5574.5
+drq_spare_fix,bench_traffic_start_ns,2589.8
+drq_spare_fix,cell_area_um2,7902.97
+drq_spare_fix,core_area_um2,19282
+drq_spare_fix,die_area_um2,20939.2
+drq_spare_fix,excepted_endpoints,1220
+drq_spare_fix,exceptions,10
+drq_spare_fix,hold_slack_ns,0.012253
+drq_spare_fix,max_delays_ns,0.9375
+drq_spare_fix,period_ns,0.9375
+drq_spare_fix,power_mw,90.9157
+drq_spare_fix,setup_slack_ns,0.038363
+drq_spare_fix,synth_cells,41980
+drq_spare_fix,timed_endpoints,43088
+drq_spare_fix,wire_length_um,326979
