@@ -285,7 +285,9 @@ CI (``.ci/run`` with an empty home folder and ``CI=true``) passed on a clean clo
 s (12 min 45 s), with ``make signoff`` of the release run going on beside it on the same 15 cores.
 Release 1.3's part, its lock and design checks, its flow through scan stitching with the floorplan
 check, the spare check and their bad cases, equivalence and the early run, runs beside release 1.2's
-part, and the mutant checks of releases 1.0 and 1.1 passed at the first start.
+part, and the mutant checks of releases 1.0 and 1.1 passed at the first start. A clean clone of
+9a64597, whose test command is the same with the practice metal fix's rules added, passed ``.ci/run``
+in 664 s (11 min 4 s) with nothing else running on the machine.
 
 Pending list
 ------------
