@@ -22,7 +22,8 @@ lay those four nets again. No cell is placed, moved or legalized.
 
    Metal fix fix1: inv0, inv1 of group g28, 5.25 um from g_lane[5].u_lane.u_requantize.relu_s6$_DFF_P_
    Metal fix fix1: 4 nets to route again: _44418_, spare_g28_tielo, fix1_n0, fix1_n1
-   [INFO DRT-0199]   Number of violations = 0.
+
+The detailed router left no violation.
 
 Group g28 is in lane pair 2's band, row 1, whose flops are on lane 5's accumulate and requantize
 gates. The stage took 48 s on 8 threads, and a second run gave the same DEF and GDS by sha256
