@@ -127,13 +127,17 @@ view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).lib $
 	$(1)/$(DESIGN_TOP).lef $(1)/$(DESIGN_TOP).v $(1)/$(DESIGN_TOP).sdc \
 	$(1)/$(DESIGN_TOP)_shift.sdc $(1)/$(DESIGN_TOP).gds $(1)/$(DESIGN_TOP)_north_pins.txt
 
+# GDS of a final layout: its DEF ($(1)) merged with the cells' layouts into the target, with the log in
+# a folder ($(2))
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(1) --tech $(KLAYOUT_TECH_FILE) \
+	--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+	--allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(2)/merge.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
 define final_rules
 $(1)/6_final.gds: $(1)/finish.odb flow/merge_gds.py
 	@mkdir -p $(2)
-	$$(PYTHON_EXE) flow/merge_gds.py --def $(1)/6_final.def --tech $$(KLAYOUT_TECH_FILE) \
-		--lef $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) --gds $$(GDS_FILES) \
-		--allow-empty '$$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $$@ 2>&1 | tee $(2)/merge.log; \
-		test $$$${PIPESTATUS[0]} -eq 0
+	$$(call merge_gds,$(1)/6_final.def,$(2))
 
 # Picture of the routed block, drawn offscreen
 $(2)/$(DESIGN_TOP).png: $(1)/finish.odb flow/picture.tcl

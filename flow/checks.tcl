@@ -106,6 +106,24 @@ proc count_markers {report} {
     return $count
 }
 
+# Detailed routing and the checks of the routed layout. The router reports the markers that it leaves
+# into drc_report, and every one of them stops the stage, as do an illegal placement and unconnected
+# supplies. A failed route is kept as out.failed.def for a look; when names the step in the error.
+proc route_and_check {drc_report out when} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+    set markers [count_markers $drc_report]
+    if {$markers} {
+        write_def $out.failed.def
+        error "the router leaves $markers markers$when, listed in $drc_report"
+    }
+    check_placement -verbose
+    check_macros
+    check_supplies
+}
+
 # scan_en reaches every scan flop and clock gate through a tree of buffers and inverters, which the
 # electrical repair builds. No net of the tree may drive more than the given number of loads.
 proc check_scan_enable_tree {port max_fanout} {

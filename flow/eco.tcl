@@ -89,21 +89,7 @@ set added [expr {[dict size $cells_after] - [dict size $cells_before]}]
 puts "ECO: $added cells added, $rerouted nets to route again"
 global_route -end_incremental
 
-set drc_report $::env(FLOW_DIR)/reports/eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
-
-# Checks, as after the first route
-set markers [count_markers $drc_report]
-if {$markers} {
-    write_def $out.failed.def
-    error "the router leaves $markers markers after the ECO, listed in $drc_report"
-}
-check_placement -verbose
-check_macros
-check_supplies
+route_and_check $::env(FLOW_DIR)/reports/eco_drc.rpt $out " after the ECO"
 
 write_db $out.odb
 write_def $out.def

@@ -13,14 +13,9 @@ check_supplies
 check_constraints
 check_scan_enable_tree scan_en $::env(SCAN_ENABLE_MAX_FANOUT)
 
-set final $::env(FLOW_DIR)/6_final
 write_db $out.odb
 write_def $out.def
-write_db $final.odb
-write_def $final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $final.v
-write_sdc -mode func $final.func.sdc
-write_sdc -mode shift $final.shift.sdc
+write_final_layout $::env(FLOW_DIR)/6_final
 
 # Final timing on extracted parasitics
 # Extraction drops the router's patches, so it comes after the database is written.

@@ -106,6 +106,15 @@ proc repair_hold {margin} {
     }
 }
 
+# Final database, netlist without fill and constraints of both modes, under the name final
+proc write_final_layout {final} {
+    write_db $final.odb
+    write_def $final.def
+    write_verilog -remove_cells $::env(FILL_CELLS) $final.v
+    write_sdc -mode func $final.func.sdc
+    write_sdc -mode shift $final.shift.sdc
+}
+
 # The equivalence check compares the layout with the RTL, whose scan outputs are tied low, so it gets a
 # copy of the netlist without them. The ports go from the design, so this comes last in a stage.
 proc write_equivalence_netlist {file} {

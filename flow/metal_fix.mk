@@ -20,10 +20,7 @@ $(FIX_FLOW)/metal_fix.odb: $(FIX_FLOW)/metal_fix.hash
 
 $(FIX_FINAL).gds: $(FIX_FLOW)/metal_fix.odb flow/merge_gds.py
 	@mkdir -p $(FIX_DIR)/gds
-	$(PYTHON_EXE) flow/merge_gds.py --def $(FIX_FINAL).def --tech $(KLAYOUT_TECH_FILE) \
-		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
-		--allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(FIX_DIR)/gds/merge.log; \
-		test $${PIPESTATUS[0]} -eq 0
+	$(call merge_gds,$(FIX_FINAL).def,$(FIX_DIR)/gds)
 
 # What the fix changed against the release's final layout: no cell, pin or supply wire may differ, and
 # the wires that did are counted by layer.

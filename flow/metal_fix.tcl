@@ -42,7 +42,6 @@ lassign [$register getLocation] register_x register_y
 # A group serves when each gate that the fix takes is still a spare: every input on the group's tie
 # net and the output open.
 proc unused_gate {inst} {
-    set tie ""
     foreach term [$inst getITerms] {
         if {[$term isInputSignal]} {
             set net [$term getNet]
@@ -138,30 +137,12 @@ foreach net $changed {
 puts "Metal fix $fix_name: [llength $changed] nets to route again: [join [lmap net $changed {$net getName}] {, }]"
 global_route -end_incremental
 
-set drc_report $::env(FLOW_DIR)/reports/metal_fix_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
-
-set markers [count_markers $drc_report]
-if {$markers} {
-    write_def $out.failed.def
-    error "the router leaves $markers markers after the fix, listed in $drc_report"
-}
-check_placement -verbose
-check_macros
-check_supplies
+route_and_check $::env(FLOW_DIR)/reports/metal_fix_drc.rpt $out " after the fix"
 
 # Final database, netlist and constraints, as the finish stage writes them
-set final $::env(FLOW_DIR)/6_final
 write_db $out.odb
 write_def $out.def
-write_db $final.odb
-write_def $final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $final.v
-write_sdc -mode func $final.func.sdc
-write_sdc -mode shift $final.shift.sdc
+write_final_layout $::env(FLOW_DIR)/6_final
 
 # Timing after the fix
 extract_parasitics -ext_model_file $::env(RCX_RULES)
