@@ -255,3 +255,13 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - not run (incremental route of 4 nets)
      - 0
      - 11,706 (7,903 cells, 3,803 macros)
+   * - Flow procedures shared, rebuild from a clean clone (record *Release 1.3*)
+     - c718055
+     - ``make -j2 all``: the same final DEFs and GDS as the release run by sha256; own checks and
+       ``make ci`` pass
+     - +38.4 (release 1.3, unchanged)
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 11,706 (the same layout)

@@ -11,7 +11,12 @@ written release 1.3's rows into ``runs/signoff.csv``, every bad case, and the vi
 four releases. A CI run (``.ci/run`` on a clean clone of the same commit, empty home folder,
 ``CI=true``) went on beside ``make signoff``. The later commits change documents, run records, release
 1.3's rows in ``runs/signoff.csv`` and a comment in its sign-off configuration, none of which the
-layout or a check reads.
+layout or a check reads, add the practice metal fix's target (record *Release 1.3: a practice
+metal-only fix*), and at c718055 move the flow's repeated detailed-route checks, final-layout writes
+and GDS merge command into one procedure or make variable each. A clean clone of c718055 rebuilt with
+``make -j2 all`` (6 min 30 s) gave the same final DEFs of the four releases and of the practice fix,
+and the same GDS of releases 1.0, 1.1, 1.2, 1.3 and the fix, by sha256, as this run; its
+``make spare-final-checks``, the fix's bad case and ``make ci`` passed.
 
 Layouts
 -------
