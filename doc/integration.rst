@@ -580,11 +580,12 @@ Releases 1.0, 1.1, 1.2 and 1.3 are signed off with the items below open or resti
   mutants stand at 17 of 20, above the bar of 14 (runs/ record *Release 1.2*).
 - The sign-off command's mutant check failed twice to start one of its own bench runs ("Text file
   busy"), in CI on commit 3506827 and in a rehearsal of release 1.0. It is a fault of ``signoff``
-  1.6d, not of the design, so ``signoff/pending`` lists it for releases 1.0 and 1.1 as rows whose
-  reason starts with ``tool:``. ``make ci`` starts a check that only such rows left open once more
-  in a folder of its own and fails unless it passes there, and a release run, in which an open item
-  fails, has no such allowance. The runs/ record *CI: the mutant check's start fault* gives the
-  cause and the checks.
+  1.6d, not of the design, so ``signoff/pending`` listed it for releases 1.0 and 1.1 as rows whose
+  reason started with ``tool:``, and ``make ci`` starts a check that only such rows leave open once
+  more in a folder of its own. The check started cleanly in every run of release 1.3's work, and the
+  sign-off printed that nothing failed under the rows, so they were taken out; the installed command
+  is still 1.6d, so a repeat of the fault now fails the test command. The runs/ record *CI: the
+  mutant check's start fault* gives the cause and the checks.
 - Release 1.2's hold margin at FF is 6.4 ps, against 9.2 ps in release 1.1.
 - Release 1.2's worst ``wb_ready`` capture register is clocked 40.6 ps before the mean arrival of
   the port registers. The plan aimed at 20 ps, and the path meets with +53.3 ps at SS (view

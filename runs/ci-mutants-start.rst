@@ -96,3 +96,15 @@ Not done
   come under that item, for example a run that passes once and not the second time. Each of these
   still fails the test command unless the check passes at its second start, and every release run
   fails on it.
+
+Rows taken out
+--------------
+
+In the work on release 1.3 the mutant check started cleanly in every run: the whole sign-offs of
+releases 1.0 and 1.1 in release 1.3's release run (commit 6cd02d4) and the test command on clean
+clones of 6cd02d4 and 9a64597, each time with the note that nothing fails under the pending row. A
+pending row stands only for a miss that still fails, so both rows were taken out of
+``signoff/pending``. The installed command is still 1.6d, so a repeat of the fault now fails the test
+command, and the record above says how to read it.
+With the rows out, ``signoff run --only lock,design,mutants`` passed on both configurations (30 of
+30 mutants, 18 of 20 in control logic, the same survivors).

@@ -297,11 +297,13 @@ in 664 s (11 min 4 s) with nothing else running on the machine.
 Pending list
 ------------
 
-``signoff/pending`` keeps its two ``tool:`` rows for the mutant check's start fault of ``signoff``
-1.6d. The check started cleanly in every run of this release: the whole sign-offs of releases 1.0
-and 1.1 and the CI run above, each with the note "nothing fails under the pending row". The
-installed command is still version 1.6d, whose fault was seen twice, so the rows stay, and the test
-command still starts an open mutant check once more.
+The release run kept ``signoff/pending``'s two ``tool:`` rows for the mutant check's start fault of
+``signoff`` 1.6d. The check started cleanly in every run of this release: the whole sign-offs of
+releases 1.0 and 1.1 and the CI runs above, each with the note "nothing fails under the pending row:
+remove the row if its fault is mended". A pending row stands only for a miss that still fails, so the
+rows were taken out after the release run. The installed command is still version 1.6d, whose fault
+was seen twice, so a repeat of it now fails the test command; ``make ci`` keeps its second start,
+which acts only on a ``tool:`` row.
 
 Not run or not done
 -------------------
