@@ -9,6 +9,9 @@ the internal structure is described in the DRQ slice plan. The page describes re
 one thing that it adds to release 1.0, the ``relu`` bit of the requantizer, is marked where it
 appears. Release 1.2, the 1.2 GHz speed grade, behaves exactly as release 1.1 at every port and
 register, cycle for cycle, with ``core_clk`` at 833.3 ps. Only the timing of its ports differs.
+Release 1.3 behaves exactly as release 1.1. Release 1.4 adds the STATUS bit ``clipped`` and a new
+value of ID, and these are marked new in release 1.4 where they appear. Everything else in release
+1.4, the timing of its ports included, is as in release 1.1.
 
 Parameters
 ----------
@@ -377,7 +380,8 @@ Register map
 =======================  ========  ======  ==============  ===================================================
 Address                  Name      Access  Reset value     Contents
 =======================  ========  ======  ==============  ===================================================
-0x000                    ID        RO      0x4452_5101     Constant
+0x000                    ID        RO      0x4452_5102     Constant. The low byte is the revision of the register
+                                                           interface: 0x02 in release 1.4 (new), 0x01 before
 0x004                    STATUS    RO      0x0000_2003     See below. The reset value is that of a quiet slice.
 0x008                    BLOCKS    RO      0x0000_0000     Blocks fully transferred on the writeback port, wrapping at 2^32
 0x800 + 32w + 4j         PARAM     RW      (see text)      Sub-word j (bits 32j+31 to 32j) of parameter word w, w = 0 to 63, j = 0 to 7
@@ -391,12 +395,53 @@ Bits   Name           Meaning
 =====  =============  =============================================================================
 0      idle           No row or marker in the deskew or pipeline, no row held in the output storage and ``wb_valid`` low
 1      ready          The value of ``drain_ready``
+2      clipped        New in release 1.4. A lane's output value on a last-split row was saturated
+                      since the last STATUS read (see "Clip flag")
 13:8   credits        Free credits, 0 to 32
 =====  =============  =============================================================================
 
 The other bits of STATUS read as zero. BLOCKS counts a block when its last beat is transferred, and a
 block closed by a marker counts like a full one. STATUS and BLOCKS are sampled in the core domain
-while the access is in progress, so they are exact only when the drain is quiet.
+while the access is in progress, so they are exact only when the drain is quiet. STATUS reads
+0x0000_2003 on a quiet slice after reset, in release 1.4 too.
+
+Clip flag
+~~~~~~~~~
+
+New in release 1.4. ``clipped`` tells a calibration loop that tunes the per-channel scale that
+requantization saturated. A lane's output value on a last-split row clips when ``q + zero_point``,
+after the relu rule, lies outside -128 to 127, that is when the clamp to -128 or 127 changed it:
+
+::
+
+    clip = (q + zero_point > 127 or q + zero_point < -128)   when relu = 0, or relu = 1 and q >= 0
+    clip = 0                                                 when relu = 1 and q < 0
+
+A value of exactly 127 or -128 does not clip. A row that relu sends to the zero point does not clip
+in that lane, and first and middle splits never clip, since they give no output value. Markers do
+not clip. Each clip sets ``clipped``, and the bit stays set until one of these clears it:
+
+- A STATUS read, after the read has sampled the bit in the core domain. A clip that comes after the
+  sample sets the bit again for the next read.
+- A core reset. An APB reset does not clear the bit.
+
+A last-split row leaves stage S8 at the edge that ends cycle n + 9 when lane ``LANES`` - 1 of the row
+is transferred at the edge that ends cycle n (see "Latency"), and the bit is set two cycles later. The
+cycle in which a STATUS read samples the bit cannot be seen at the ports, so the bit is specified by
+this rule, which a bench can check:
+
+- Every clip is returned by the STATUS read that is in progress when its row leaves S8, or by the
+  next STATUS read. A read is issued in its setup phase (``apb_psel`` high and ``apb_penable`` low)
+  and is in progress from then to the cycle in which ``apb_pready`` completes it.
+- A STATUS read returns the bit set only if some row clipped after the previous STATUS read was
+  issued. For the first STATUS read after a core reset, the row must have clipped after the reset
+  took effect.
+
+The rule allows a clip during a read to be returned by that read and by the next one too.
+
+A STATUS read that an APB reset cuts short can lose a pending clip: the core domain may have sampled
+and cleared the bit while the access is dropped, so the next read returns the bit clear. Software
+that must see every clip does not reset the APB domain while a STATUS read is in progress.
 
 Parameter access and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
