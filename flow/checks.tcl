@@ -109,11 +109,13 @@ proc count_markers {report} {
 # Detailed routing and the checks of the routed layout. The router reports the markers that it leaves
 # into drc_report, and every one of them stops the stage, as do an illegal placement and unconnected
 # supplies. A failed route is kept as out.failed.def for a look; when names the step in the error.
-proc route_and_check {drc_report out when} {
+# A script given as after_route runs in the caller's scope as soon as the router is done.
+proc route_and_check {drc_report out when {after_route {}}} {
     file delete $drc_report
     detailed_route -output_drc $drc_report \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -verbose 1
+    uplevel 1 $after_route
     set markers [count_markers $drc_report]
     if {$markers} {
         write_def $out.failed.def

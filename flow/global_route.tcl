@@ -87,6 +87,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
+report_overflow $congestion "after the incremental route of the repairs"
 
 # The incremental route reroutes the changed nets in a few passes only. Where that leaves overflow,
 # the whole layout is routed again in the first route's rounds, which cleared the same area before

@@ -135,3 +135,19 @@ proc report_hold_buffers {report stage} {
     close $file
     puts $line
 }
+
+# Gcell edges over capacity in a global route's congestion report, printed with the step's name. The
+# report lists one violation for each edge, and holds nothing when no edge is over.
+proc report_overflow {file step} {
+    set edges 0
+    if {[file exists $file] && [file size $file]} {
+        set handle [open $file]
+        set edges [llength [regexp -all -inline -line {^violation type:.*$} [read $handle]]]
+        close $handle
+        if {!$edges} {
+            error "cannot read the congestion report $file"
+        }
+    }
+    puts "Overflow $step: $edges gcell edges"
+    return $edges
+}
