@@ -34,7 +34,7 @@ export DESIGN_TOP
 .PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci ci-checks-bad signoff \
 	readme-picture tool-versions FORCE
 ifeq ($(GRADE),)
-all: gds picture views eco-gds eco-views grade spare
+all: gds picture views eco-gds eco-views grade spare metal
 else
 all: gds picture views design
 endif
@@ -202,6 +202,7 @@ endif
 ifneq ($(SPARE_STAGE),)
 include scripts/spares.mk
 include flow/metal_fix.mk
+include eco/metal.mk
 own-checks: check-spares
 own-checks-bad: check-spares-bad
 views: $(SPARE_LIST)
@@ -361,6 +362,17 @@ spare: $(SPARE_START)
 # Target NAME of release 1.3, such as spare-signoff or spare-ci
 spare-%: $(SPARE_START)
 	$(SPARE_MAKE) $*
+
+# Release 1.4
+# The metal-only fix on release 1.3's final layout, made with release 1.3's settings
+.PHONY: metal
+
+metal: spare
+	$(SPARE_MAKE) metal-all
+
+# Target NAME of release 1.4, such as metal-signoff or metal-ci
+metal-%: spare
+	$(SPARE_MAKE) metal-$*
 else
 .PHONY: design
 

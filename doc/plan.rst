@@ -1040,6 +1040,168 @@ fix has there. The equivalence checks pair ``spare_g31_flop1`` with the RTL's ne
 sees the same chains of the same lengths. The spare check leaves g31 out, because it is no longer
 complete, and should find g30, g32 and g34 within 25 um of each point that g31 served.
 
+A metal-only fix on release 1.3 (release 1.4)
+---------------------------------------------
+
+Release 1.4 takes release 1.3's base layers as made and adds the first change that chip software
+asks for by metal only. A calibration loop that tunes the per-channel scale must know when
+requantization clips, and software must tell this release from the earlier ones. So STATUS bit 2,
+``clipped``, is set when a lane's output value on a last-split row was saturated, and ID reads
+0x4452_5102. The interface specification gives the rule that the bit follows. Everything else at the
+ports, their timing included, stays as in release 1.3. The sign-off level is ``drq_metal``, whose
+locked limits freeze the base layers, the clock tree, the outline, the pins, the pin order and the
+M8 and M9 wires against release 1.3's final DEF.
+
+RTL change
+~~~~~~~~~~
+
+The change is the patch ``eco/clip.patch``, applied by make after the relu patch to a copy of the
+sources under ``build/metal/src``, with the reference model and the testbench changes in the same
+patch. ``rtl/`` and ``tb/`` stay as they are. The patch adds nine registers:
+
+- ``g_lane[L].u_lane.clip_s9``: each lane's clip decision, taken every cycle from its S8 registers on
+  the ungated ``core_clk``, as ``byte_s9`` is, and cleared by the core reset. The decision is
+  ``!(relu_s8 && rounded_s8[10]) && (offset > 127 || offset < -128)``, with ``offset`` the zero-point
+  sum that the saturation already uses.
+- ``u_command.clipped``: the sticky flag beside the register map on ``core_clk``. It is set by
+  ``write_enable & |clip_s9``, where ``write_enable`` is the S9 last-split tag, is cleared by a STATUS
+  sample (``cmd_valid`` with the STATUS address) on the same edge that loads the read data, keeps a
+  set on that edge, and is cleared by the core reset.
+
+STATUS bit 2 reads the flag, and the ID constant changes in ``drq_apb``. Latency stays at nine
+cycles, because no stage of the pipeline changes.
+
+The decision cannot use a tag at S8 inside a lane, because the last-split tags stop at S7 there,
+and the S8 registers sit behind the requantizer gate, which can close with a row still in them. A
+register on that gate would keep a stale decision or miss a row whose successor does not open the
+gate. On the free clock the register holds whatever S8 shows, and the S9 write enable picks the
+cycles in which a last-split row really leaves S8.
+
+The patched RTL is synthesized at 937.5 ps with release 1.0's settings (``make metal-synth``). Nothing
+is laid out from that netlist. It and its synthesis stages serve the equivalence proofs and the
+sign-off's synthesis figures.
+
+Finding the nets
+~~~~~~~~~~~~~~~~
+
+The fix is a list of connections on release 1.3's final netlist, ``eco/clip_connections.txt``. Its
+combinational nets carry the names that synthesis gave them, so we find the nets by their logic
+function. ``eco/net_functions.py`` evaluates the cone in front of each lane's ``byte_s9`` bits from
+the cells' Liberty functions, with the lane's 20 S8 register bits as free variables, over all 2^20
+values, and lists the nets that equal a wanted function or its complement. In every lane the cone
+holds a net for ``offset > 127`` (``high``), one for the relu exception (``relu_s8 &
+rounded_s8[10]``), and one that, NORed with the relu exception, gives the clip below -128. No single
+net carries the whole decision, so each lane needs three gates:
+
+::
+
+    low   = NOR(relu_zero, x)          clip below -128, not sent to the zero point
+    n     = NOR(low, high)             no clip
+    d     = NOR(n, reset)              clip_s9's D: clip, held low in reset
+
+The reset is a net of the core reset's buffer tree near the lane, in its active-high sense. The
+same search over the responder's and the APB logic gives the STATUS decode (``cmd_valid`` and not a
+parameter access, address 1) and the term that starts an ID read out of APB reset.
+
+Cells
+~~~~~
+
+The lane registers are spare flops from the north row, whose groups are all on ungated
+``core_clk``. The decision gates come from the group nearest each lane's S8 registers. The lanes'
+logic lies in this order along the strip (x of the S8 registers in um):
+
+=====  ========  ==================  ========================  ==========================
+Lane   S8 at x   Decision gates      Register                  Chain gate
+=====  ========  ==================  ========================  ==========================
+7      307       g47                 ``spare_g47_flop0``       start
+6      226       g35                 ``spare_g35_flop0``       g35 ``nand0``
+5      188       g27 (south row)     ``spare_g29_flop1``       g29 ``nand0`` and ``aoi1``
+4      188       g29                 ``spare_g29_flop0``       (pair with lane 5)
+3      163       g22 (middle row)    ``spare_g23_flop1``       g23 ``nand0``, ``inv0``,
+2      157       g23                 ``spare_g23_flop0``       ``nand1`` (pair 2 and 3)
+1      108       g17                 ``spare_g17_flop0``       g17 ``nand0`` and ``aoi1``
+0      108       g15 (south row)     ``spare_g17_flop1``       (pair with lane 1)
+=====  ========  ==================  ========================  ==========================
+
+The spare flops have QN only, so the chain works on the complements of the lane registers and
+alternates NAND and NOR stages. An AOI22 with both inputs of each pair on one net serves as a NOR2,
+because a group holds only two NOR2 cells and a lane's decision takes three. The chain runs west
+from lane 7, a gate for each lane or pair of lanes, with BUFx2 repeaters in g41 (between lanes 7
+and 6) and g14 (between lane 1 and the flag):
+
+::
+
+    p6  = NAND(QN7, QN6)                       lanes 7 and 6 clipped
+    m4  = NOR(p6, NAND(QN4, QN5))              no clip in lanes 7 to 4
+    p2  = NAND(m4, INV(NAND(QN2, QN3)))        a clip in lanes 7 to 2
+    m0  = NOR(p2, NAND(QN0, QN1))              no clip in any lane
+
+The S9 write enable exists only near the sequencer at x = 240 um, as ``u_sequencer.pipe_last[8]``
+and one buffer, so its inverted copy is carried to the flag by four BUFx2 repeaters, in g32, g26,
+g20 and g11. The flag is ``spare_g08_flop0``, 6 um from the responder, and g08's gates do the rest:
+
+::
+
+    ns    = NAND(cmd_valid & !param, address == STATUS)
+    set   = NOR(m0, !write_enable)
+    n     = AOI22(set, set, INV(QN_flag), ns)  neither set nor held
+    D     = NOR(n, reset)                      clipped's D
+    read  = OAI22(ns, QN_flag, INV(old), INV(old))   cmd_rdata[2]'s D: old D, or the flag on a sample
+
+The old D of ``cmd_rdata[2]`` is 0 whenever STATUS is sampled, since bit 2 of STATUS read as 0, so
+the new D only adds the flag in those cycles. The ID read loads bits 0 and 1 of ``apb_prdata`` with
+1 and 0 before the fix, so one XOR2 on each bit's D, with the ID read term on its other input,
+flips both: g08's and g05's ``xor0``. The fix uses 50 gates and 9 flops of 15 groups:
+
+=========================  ======  =========================================================
+Use                        Gates   Groups
+=========================  ======  =========================================================
+Lane decisions             24      g47, g35, g27, g29, g22, g23, g17, g15
+Chain                      8       g35, g29, g23, g17
+Repeaters                  6       g41, g14 (chain), g32, g26, g20, g11 (write enable)
+Flag and read data         10      g08
+ID                         2       g08, g05
+=========================  ======  =========================================================
+
+Each used flop keeps its place in its scan chain. Only its D leaves the link, and its QN, which drives
+the next scan input, gains the chain gate as a load.
+
+Timing
+~~~~~~
+
+Each half of the path has its own cycle. The decision is local: from the S8 registers through the
+existing zero-point sum, three spare gates and up to 40 um of wire to the north row. The chain is
+about 260 um from lane 7 to the flag, in seven gates and two repeaters, with the flag's logic after
+it. The write enable's 190 um of wire with four repeaters runs beside it. The shortest new paths are
+the flag's loop through its own QN (an inverter, the AOI22 and a NOR2) and the read data bit after
+it, which at FF need no delay cell.
+
+The fix's stage reports the slack of every new endpoint at each corner and mode in
+``build/metal/flow/reports/clip_paths.rpt``, and the run record gives the figures.
+
+The fix's stages
+~~~~~~~~~~~~~~~~
+
+``make metal`` builds release 1.4 from release 1.3's final database, in ``build/metal``:
+
+1. ``clip_connect`` makes the connections without routing and writes the netlist. A spare gate's
+   input must be on its group's tie net and its output open, a spare flop's D on its own scan input,
+   a tapped net must exist and a tapped output must already drive it, and every new net needs one
+   driver and a load, or the stage stops.
+2. The equivalence checker proves that netlist equal to the patched RTL with ``scan_en`` at 0, before
+   any wire is touched. This checks every tapped net. The checker pairs registers by name, so it reads
+   a copy of the netlist in which the nine used flops carry the names of the registers they hold
+   (``eco/clip_registers.txt``), and that renaming is all the copy changes.
+3. ``finish`` opens release 1.3's final database again, makes the same connections inside an
+   incremental global route, deletes the wires of every net whose pins changed (the new nets, the
+   tapped nets, the tie nets of the used groups and the scan links that the used flops' D pins
+   left), and closes the incremental route. The stage prints the overflow that remains and stops
+   unless it is zero. Detailed routing then reroutes those nets, and the stage stops on any
+   violation. Nothing is placed, resized or removed, and fill stays.
+
+The final files, the GDS, the views and the spare list then follow as for release 1.3. The spare
+list marks the cells that the fix used.
+
 Module list
 -----------
 

@@ -79,3 +79,9 @@ export METAL_FIX_REGISTER = g_lane[5].u_lane.u_requantize.relu_s6$$_DFF_P_
 export METAL_FIX_GATES = inv0 inv1
 METAL_FIX_LAYERS = M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
 metal_fix_vars = METAL_FIX_NAME METAL_FIX_REGISTER METAL_FIX_GATES SPARE_PREFIX
+
+# Release 1.4 (make metal)
+# The fix's connection list names the cells; the timing report follows the chain from lane 7's clip
+# register to the flag.
+export CLIP_CHAIN_START = spare_g47_flop0
+export CLIP_FLAG = spare_g08_flop0

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Logic functions of the nets of a routed netlist, in terms of its registers.
+
+The metal fix of release 1.4 taps nets of release 1.3's final netlist, whose combinational nets
+synthesis named at will. This script evaluates the cone of logic in front of chosen nets from the
+cells' Liberty functions, with the registers' outputs as free variables, and finds the nets that
+equal a given function of those registers, or checks that a named net does.
+"""
+
+import argparse
+import gzip
+import itertools
+import re
+import sys
+
+import numpy as np
+
+FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+
+
+# Liberty: output pin functions of the combinational cells, direction of every pin
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text):
+            name = FLAVOUR.sub("", match.group(1))
+            start = match.end()
+            depth = 0
+            index = text.index("{", start)
+            end = index
+            for end in range(index, len(text)):
+                if text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+            body = text[index:end]
+            pins = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                pin_start = pin.end()
+                pin_body = body[pin_start:pin_start + 4000]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body.split("timing")[0])
+                pins[pin.group(1)] = (direction.group(1) if direction else "input",
+                                      function.group(1) if function else None)
+            if name not in cells:
+                cells[name] = pins
+    return cells
+
+
+def to_python(function):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[()!*+^&|']", function)
+    out = []
+    for token in tokens:
+        if out and (out[-1] == ")" or re.match(r"\w", out[-1])) and (token in ("(", "!") or re.match(r"\w", token)):
+            out.append("&")
+        if token == "'":
+            out[-1] = f"(~{out[-1]})"
+            continue
+        out.append({"!": "~", "*": "&", "+": "|"}.get(token, token))
+    return " ".join(out)
+
+
+# Verilog: instances with their pin connections
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index(");") + 2:]
+    instances = {}
+    pattern = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z0-9_$\[\]\.]+)\s*\((.*?)\);", re.S | re.M)
+    for match in pattern.finditer(body):
+        master, name, pins = match.groups()
+        if master in ("input", "output", "wire", "module", "inout"):
+            continue
+        if name.startswith("\\"):
+            name = name[1:]
+        connections = {}
+        for pin in re.finditer(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)", pins):
+            net = pin.group(2)
+            if net.startswith("\\"):
+                net = net[1:]
+            if net:
+                connections[pin.group(1)] = net
+        instances[name] = (master, connections)
+    return instances
+
+
+class Netlist:
+    def __init__(self, netlist, liberty):
+        self.cells = read_liberty(liberty)
+        self.instances = read_netlist(netlist)
+        self.driver = {}
+        self.loads = {}
+        for name, (master, connections) in self.instances.items():
+            pins = self.cells.get(FLAVOUR.sub("", master), {})
+            for pin, net in connections.items():
+                direction = pins.get(pin, ("input", None))[0]
+                if direction == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def function(self, name, pin):
+        master = FLAVOUR.sub("", self.instances[name][0])
+        return self.cells.get(master, {}).get(pin, (None, None))[1]
+
+    def inputs(self, name):
+        master, connections = self.instances[name]
+        pins = self.cells.get(FLAVOUR.sub("", master), {})
+        return {pin: net for pin, net in connections.items() if pins.get(pin, ("input",))[0] == "input"}
+
+    def is_source(self, net):
+        """A register, macro, tie or port output, which the cone stops at."""
+        if net not in self.driver:
+            return True
+        name, pin = self.driver[net]
+        function = self.function(name, pin)
+        master = FLAVOUR.sub("", self.instances[name][0])
+        return function is None or master.startswith(("SDF", "DFF", "ICG", "TIE"))
+
+    def source_name(self, net):
+        """Register value that a source net carries, as (register, inverted)."""
+        if net not in self.driver:
+            return net, False
+        name, pin = self.driver[net]
+        master = FLAVOUR.sub("", self.instances[name][0])
+        if master.startswith("TIELO"):
+            return "0", False
+        if master.startswith("TIEHI"):
+            return "1", False
+        register = re.sub(r"\$_[A-Z_]+_$", "", name)
+        return register, pin == "QN"
+
+    def cone(self, nets):
+        """Gates in front of the nets in evaluation order, and the source nets."""
+        order, sources, seen = [], set(), set()
+        stack = [(net, False) for net in nets]
+        while stack:
+            net, expanded = stack.pop()
+            if expanded:
+                order.append(net)
+                continue
+            if net in seen:
+                continue
+            seen.add(net)
+            if self.is_source(net):
+                sources.add(net)
+                continue
+            stack.append((net, True))
+            name, pin = self.driver[net]
+            for input_net in self.inputs(name).values():
+                stack.append((input_net, False))
+        return order, sources
+
+    def evaluate(self, order, values):
+        """Values of the cone's nets, from those of its sources."""
+        for net in order:
+            name, pin = self.driver[net]
+            connections = self.instances[name][1]
+            expression = to_python(self.function(name, pin))
+            scope = {p: values[n] for p, n in connections.items() if n in values}
+            values[net] = eval(expression, {"__builtins__": {}}, scope)
+        return values
+
+
+def source_values(netlist, sources, registers):
+    """Bit patterns of the source nets for given values of the registers by name."""
+    values = {}
+    for net in sources:
+        register, inverted = netlist.source_name(net)
+        if register == "0":
+            values[net] = np.zeros_like(next(iter(registers.values())))
+        elif register == "1":
+            values[net] = np.ones_like(next(iter(registers.values())))
+        elif register in registers:
+            values[net] = ~registers[register] if inverted else registers[register]
+    return values
+
+
+# Lane clip decision: every combination of the lane's S8 registers
+def lane_patterns(lane):
+    prefix = f"g_lane[{lane}].u_lane.u_requantize."
+    names = [f"{prefix}rounded_s8[{b}]" for b in range(11)] + [f"{prefix}zero_s8[{b}]" for b in range(8)] \
+        + [f"{prefix}relu_s8"]
+    count = 1 << len(names)
+    index = np.arange(count, dtype=np.uint32)
+    registers = {name: ((index >> bit) & 1).astype(bool) for bit, name in enumerate(names)}
+    rounded = (index & 0x7FF).astype(np.int32)
+    rounded = np.where(rounded >= 1024, rounded - 2048, rounded)
+    zero = ((index >> 11) & 0xFF).astype(np.int32)
+    zero = np.where(zero >= 128, zero - 256, zero)
+    relu = ((index >> 19) & 1).astype(bool)
+    offset = rounded + zero
+    targets = {
+        "high": offset > 127,
+        "low": offset < -128,
+        "outside": (offset > 127) | (offset < -128),
+        "relu_zero": relu & (rounded < 0),
+        "clip": ~(relu & (rounded < 0)) & ((offset > 127) | (offset < -128)),
+        "clip_high": ~(relu & (rounded < 0)) & (offset > 127),
+        "clip_low": ~(relu & (rounded < 0)) & (offset < -128),
+    }
+    for bit in range(12):
+        targets[f"offset[{bit}]"] = ((offset >> bit) & 1).astype(bool)
+    return registers, targets
+
+
+def search(netlist, roots, registers, targets, positions):
+    order, sources = netlist.cone(roots)
+    values = source_values(netlist, sources, registers)
+    found = []
+    for net in order:
+        name, pin = netlist.driver[net]
+        connections = netlist.instances[name][1]
+        scope = {input_pin: values.get(input_net) for input_pin, input_net in netlist.inputs(name).items()}
+        if any(value is None for value in scope.values()):
+            values[net] = None
+            continue
+        values[net] = eval(to_python(netlist.function(name, pin)), {"__builtins__": {}}, scope)
+        for target, pattern in targets.items():
+            for inverted, candidate in ((False, pattern), (True, ~pattern)):
+                if np.array_equal(values[net], candidate):
+                    found.append((target, inverted, net, name, netlist.instances[name][0], positions.get(name)))
+    return found
+
+
+def read_positions(def_path):
+    positions = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                positions[name] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+    return positions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--lane", type=int, action="append", default=[])
+    arguments = parser.parse_args()
+
+    netlist = Netlist(arguments.netlist, arguments.lib)
+    positions = read_positions(arguments.def_path)
+    for lane in arguments.lane:
+        registers, targets = lane_patterns(lane)
+        roots = [net for name, (master, connections) in netlist.instances.items()
+                 if name.startswith(f"g_lane[{lane}].u_lane.u_buffer.byte_s9[") for pin, net in connections.items()
+                 if pin == "D"]
+        for target, inverted, net, name, master, position in search(netlist, roots, registers, targets, positions):
+            print(f"lane {lane} {'!' if inverted else ' '}{target:10s} {net:24s} {name} {master} {position}")
+
+
+if __name__ == "__main__":
+    main()
