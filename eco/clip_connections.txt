@@ -171,7 +171,7 @@ g08    spare_g08_flop0                    QN   scan_chain0_34188    tap   scan o
 g08    spare_g08_inv1                     A    _11945_              tap   old D of u_command.cmd_rdata[2]
 g08    spare_g08_inv1                     Y    clip_read_old_n      new
 g08    spare_g08_oai0                     A1   clip_sample_n        new
-g08    spare_g08_oai0                     A2   scan_chain0_34188    tap
+g08    spare_g08_oai0                     A2   scan_chain0_34188    tap   flag register, inverted
 g08    spare_g08_oai0                     B1   clip_read_old_n      new
 g08    spare_g08_oai0                     B2   clip_read_old_n      new
 g08    spare_g08_oai0                     Y    clip_read_d          new   old D, or the flag on a STATUS sample

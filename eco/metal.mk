@@ -126,9 +126,10 @@ metal-signoff: metal-all metal-src
 # release 1.3's synthesized netlist
 metal-ci: metal-src
 	$(signoff_run) $(METAL_CONFIG) --only lock,design,bench --out $(METAL_DIR)/signoff/ci
+	$(MAKE) metal-taps-stitched metal-taps-bad
 
 # Own checks of the fixed layout and their bad inputs
--include scripts/metal_checks.mk
+include scripts/metal_checks.mk
 
 # Free tracks around each group that the fix uses, on release 1.3's routed layout, measured before the
 # fix (a report for the run record)
@@ -142,3 +143,27 @@ $(METAL_DIR)/reports/free_tracks.txt: $(FLOW_DIR)/finish.odb $(METAL_CONNECTIONS
 		--groups $(METAL_GROUPS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
+
+# Tapped nets: each carries what its note in the connection list says, by its logic function in the
+# netlist over all values of the registers it reads. The final netlist is release 1.3's; CI reads the
+# stitched placement, where the repairs have not yet named their buffers' nets.
+check_taps = timeout $(CHECK_SECONDS) $(PYTHON_EXE) eco/net_functions.py --lib $(LIB_FILES) --check
+
+metal-taps: $(FLOW_DIR)/finish.odb
+	@mkdir -p $(METAL_CHECKS_DIR)
+	$(check_taps) $(METAL_CONNECTIONS) --netlist $(FINAL).v > $(METAL_CHECKS_DIR)/taps.log 2>&1; \
+		status=$$?; tail -1 $(METAL_CHECKS_DIR)/taps.log; exit $$status
+
+metal-taps-stitched: $(FLOW_DIR)/scan_stitch.odb
+	@mkdir -p $(METAL_CHECKS_DIR)
+	$(check_taps) $(METAL_CONNECTIONS) --netlist $(FLOW_DIR)/scan_stitch.equiv.v --before-repair \
+		> $(METAL_CHECKS_DIR)/taps_stitched.log 2>&1; status=$$?; tail -1 $(METAL_CHECKS_DIR)/taps_stitched.log; exit $$status
+
+# Bad input: lane 3's decision on lane 2's net for the sum above 127
+metal-taps-bad: $(FLOW_DIR)/scan_stitch.odb
+	@mkdir -p $(METAL_CHECKS_DIR)/bad
+	$(PYTHON_EXE) $(CASES_DIR)/clip_tap_swapped.py $(METAL_CONNECTIONS) $(METAL_CHECKS_DIR)/bad/connections.txt
+	! $(check_taps) $(METAL_CHECKS_DIR)/bad/connections.txt --netlist $(FLOW_DIR)/scan_stitch.equiv.v --before-repair \
+		> $(METAL_CHECKS_DIR)/bad/taps.log 2>&1
+	@grep '^FAIL' $(METAL_CHECKS_DIR)/bad/taps.log
+	$(call expect_failure,$(METAL_CHECKS_DIR)/bad/taps.log,'^FAIL   spare_g22_aoi0/B1 .*reads registers outside the lane',Tap check)

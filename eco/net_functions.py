@@ -240,16 +240,160 @@ def read_positions(def_path):
     return positions
 
 
+def exhaustive(names):
+    count = 1 << len(names)
+    index = np.arange(count, dtype=np.uint32)
+    return {name: ((index >> bit) & 1).astype(bool) for bit, name in enumerate(names)}
+
+
+def net_values(netlist, net, registers):
+    """The net's value for each pattern of the registers, or None where it reads another source."""
+    order, sources = netlist.cone([net])
+    values = source_values(netlist, sources, registers)
+    if any(values.get(source) is None for source in sources):
+        return None
+    for name in order:
+        driver, pin = netlist.driver[name]
+        scope = {p: values[n] for p, n in netlist.inputs(driver).items()}
+        values[name] = eval(to_python(netlist.function(driver, pin)), {"__builtins__": {}}, scope)
+    return values[net]
+
+
+def reset_patterns(synchronizer, port):
+    registers = exhaustive(["scan_mode", port, f"{synchronizer}.sampled"])
+    active_low = np.where(registers["scan_mode"], registers[port], registers[f"{synchronizer}.sampled"])
+    return registers, active_low
+
+
+def id_read_patterns():
+    names = [f"apb_paddr[{bit}]" for bit in range(12)] + ["apb_psel", "apb_pwrite", "u_apb.accepted", "scan_mode",
+                                                           "apb_rst_n", "u_apb_reset_sync.sampled"]
+    registers = exhaustive(names)
+    address = sum(registers[f"apb_paddr[{bit}]"].astype(np.int32) << bit for bit in range(12))
+    reset_n = np.where(registers["scan_mode"], registers["apb_rst_n"], registers["u_apb_reset_sync.sampled"])
+    start = registers["apb_psel"] & ~registers["u_apb.accepted"] & (address == 0) & ~registers["apb_pwrite"]
+    return registers, reset_n & start
+
+
+def command_patterns():
+    registers = exhaustive(["u_responder.cmd_valid"] + [f"u_responder.cmd_addr[{bit}]" for bit in range(10)])
+    address = sum(registers[f"u_responder.cmd_addr[{bit}]"].astype(np.int32) << bit for bit in range(10))
+    return registers, registers["u_responder.cmd_valid"], address
+
+
+def check_taps(netlist, connections):
+    """Checks that every tapped net of a connection list carries what its note says."""
+    rows = []
+    with open(connections) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split(None, 5)
+            rows.append(fields + [""] * (6 - len(fields)))
+    flops = {row[3]: row[1] for row in rows if row[2] == "D"}
+    lanes_low = {}
+    results = []
+    previous = (None, None, None)
+    for group, instance, pin, net, kind, note in rows:
+        if kind != "tap":
+            continue
+        note = note.strip()
+        if not note and previous[:2] == (instance, net):
+            note = previous[2]
+        previous = (instance, net, note)
+        if net not in netlist.driver:
+            results.append(("absent", instance, pin, net, "not in this netlist"))
+            continue
+        driver, driver_pin = netlist.driver[net]
+        verdict, detail = "FAIL", f"no rule for the note '{note}'"
+        lane = re.match(r"lane (\d): (relu sends|zero-point sum not below|zero-point sum above)", note)
+        register = re.match(r"lane (\d) clip register, inverted|flag register, inverted", note)
+        if lane:
+            registers, targets = lane_patterns(int(lane.group(1)))
+            values = net_values(netlist, net, registers)
+            if values is None:
+                detail = "reads registers outside the lane's S8 registers"
+            elif lane.group(2) == "relu sends":
+                lanes_low[int(lane.group(1))] = values
+                verdict, detail = ("PASS" if np.array_equal(values, targets["relu_zero"]) else "FAIL"), "relu exception"
+            elif lane.group(2) == "zero-point sum above":
+                verdict, detail = ("PASS" if np.array_equal(values, targets["high"]) else "FAIL"), "sum above 127"
+            else:
+                relu = lanes_low.get(int(lane.group(1)))
+                if relu is None:
+                    detail = "comes before the lane's relu exception in the list"
+                else:
+                    verdict = "PASS" if np.array_equal(~relu & ~values, targets["clip_low"]) else "FAIL"
+                    detail = "with the relu exception, clip below -128"
+        elif note == "core reset, active high":
+            registers, active_low = reset_patterns("u_core_reset_sync", "core_rst_n")
+            values = net_values(netlist, net, registers)
+            verdict = "PASS" if values is not None and np.array_equal(values, ~active_low) else "FAIL"
+            detail = "core reset"
+        elif note.startswith("S9 last-split tag (write enable), inverted"):
+            registers = exhaustive(["u_sequencer.pipe_last[8]"])
+            values = net_values(netlist, net, registers)
+            verdict = "PASS" if values is not None and np.array_equal(values, ~registers["u_sequencer.pipe_last[8]"]) else "FAIL"
+            detail = "inverted write enable"
+        elif note in ("command valid and not a parameter access", "command address is STATUS"):
+            registers, valid, address = command_patterns()
+            target = valid & (address < 512) if note.startswith("command valid") else address == 1
+            values = net_values(netlist, net, registers)
+            verdict = "PASS" if values is not None and np.array_equal(values, target) else "FAIL"
+            detail = "STATUS decode"
+        elif note.startswith("ID read starts"):
+            registers, target = id_read_patterns()
+            values = net_values(netlist, net, registers)
+            verdict = "PASS" if values is not None and np.array_equal(values, target) else "FAIL"
+            detail = "ID read out of APB reset"
+        elif register or note == "scan output, unchanged":
+            own = instance if pin == "QN" else None
+            if own is None:
+                lane_number = register.group(0)[5] if register and register.group(0).startswith("lane") else None
+                own = flops.get(f"clip{lane_number}_d") if lane_number else flops.get("clip_flag_d")
+            verdict = "PASS" if (driver, driver_pin) == (own, "QN") else "FAIL"
+            detail = f"QN of {own}"
+        elif note.startswith("old D of "):
+            register_name = note[len("old D of "):].strip()
+            loads = [name for name, pin_name in netlist.loads.get(net, []) if pin_name == "D"]
+            verdict = "PASS" if any(name.startswith(register_name) for name in loads) else "FAIL"
+            detail = f"D of {register_name}"
+        results.append((verdict, instance, pin, net, detail))
+    return results
+
+
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--def", dest="def_path")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--lane", type=int, action="append", default=[])
+    parser.add_argument("--check", metavar="CONNECTIONS", help="check the tapped nets of a connection list")
+    parser.add_argument("--allow-absent", action="store_true", help="a tapped net missing from the netlist is no fault")
+    parser.add_argument("--before-repair", action="store_true",
+                        help="the netlist is from before the repairs, which name their buffers' nets netN anew, so such "
+                             "taps are left to the final netlist")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.lib)
-    positions = read_positions(arguments.def_path)
+    if arguments.check:
+        results = check_taps(netlist, arguments.check)
+        if arguments.before_repair:
+            results = [("later", r[1], r[2], r[3], "named by the repairs, checked on the final netlist")
+                       if re.fullmatch(r"net\d+", r[3]) else r for r in results]
+        for verdict, instance, pin, net, detail in results:
+            print(f"{verdict:6s} {instance}/{pin} {net}: {detail}")
+        failed = [r for r in results if r[0] == "FAIL" or (r[0] == "absent" and not arguments.allow_absent)]
+        checked = sum(1 for r in results if r[0] == "PASS")
+        if not results:
+            print(f"FAIL: {arguments.check} holds no tapped net")
+            sys.exit(1)
+        if failed:
+            print(f"FAIL: {len(failed)} of {len(results)} tapped nets")
+            sys.exit(1)
+        print(f"PASS: {checked} tapped nets carry what the list says, {len(results) - checked} not checked here")
+        return
+    positions = read_positions(arguments.def_path) if arguments.def_path else {}
     for lane in arguments.lane:
         registers, targets = lane_patterns(lane)
         roots = [net for name, (master, connections) in netlist.instances.items()

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """What a metal-only fix changed, from the final DEF of the release and that of the fix.
 
-    check_metal_fix.py --base RELEASE.def --fix FIX.def --fix-layers M1 M2 ... V0 V1 ...
+    check_metal_fix.py --base RELEASE.def --fix FIX.def --fix-layers M1 M2 ... V0 V1 ... [--connections LIST]
 
 A metal-only fix changes wires and vias of the layers named with --fix-layers, and nothing else: every
 component (cells, fill, taps, macros) keeps its master, placement status, origin and orientation, the
@@ -9,6 +9,10 @@ pins and the supply wiring stay as they are, and no routed shape of another laye
 prints the nets whose pins changed, the count of nets whose wiring changed, and the layers of the
 shapes that differ. A missing or unreadable file, a section that is missing from either DEF and a
 route that can't be parsed fail.
+
+With the fix's connection list (the file that flow/connections.tcl reads), every listed pin must be on
+its listed net in the fix and no other pin may move. Only the listed nets and the nets that listed pins
+left in the release may have other pins or other wiring; the others are counted and named.
 """
 
 import argparse
@@ -106,6 +110,42 @@ def route_shapes(entry, vias, where):
     return shapes, used
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_connections(path):
+    """The rows of a connection list as (instance, pin, net), read by the rules of flow/connections.tcl."""
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        fail(f"{path} can't be read: {error}")
+    rows = []
+    for line in lines:
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 5:
+            fail(f"connection list {path}: can't read '{line.strip()}'")
+        _, instance, pin, net, kind = fields[:5]
+        if kind not in ("tap", "new"):
+            fail(f"connection list {path}: kind of {instance}/{pin} is '{kind}', not tap or new")
+        rows.append((instance, pin, net))
+    if not rows:
+        fail(f"connection list {path} holds no connection")
+    return rows
+
+
+def pin_nets(nets):
+    """{(instance, pin): net} of a NETS section, with DEF escapes taken out of the names."""
+    found = {}
+    for name, entry in nets.items():
+        for instance, pin in pins_of(entry):
+            found[(unescape(instance), pin)] = unescape(name)
+    return found
+
+
 def pins_of(entry):
     head = entry.split("+", 1)[0]
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
@@ -116,7 +156,9 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--fix", required=True)
     parser.add_argument("--fix-layers", nargs="+", required=True)
+    parser.add_argument("--connections", metavar="LIST")
     args = parser.parse_args()
+    connections = read_connections(args.connections) if args.connections else None
 
     base_outside, base = read_def(args.base)
     fix_outside, fix = read_def(args.fix)
@@ -163,6 +205,7 @@ def main():
     repinned = []
     rewired = 0
     layer_changes = collections.Counter()
+    net_layers = {}
     for name, entry in fix["NETS"].items():
         old = base["NETS"].get(name)
         if old == entry:
@@ -175,10 +218,12 @@ def main():
         if not changed_shapes:
             continue
         rewired += 1
+        net_layers[name] = collections.Counter()
         for shape in changed_shapes:
             _, layers = route_shapes("+ ROUTED " + shape, {**base_vias, **fix_vias}, f"net {name}")
             for layer in layers:
                 layer_changes[layer] += 1
+                net_layers[name][layer] += 1
     print(f"Nets: {len(fix['NETS'])}, {len(new_nets)} new, {len(repinned)} with other pins "
           f"({', '.join(repinned[:8])}{' and more' if len(repinned) > 8 else ''}), {rewired} with other wiring")
     print("Changed shapes by layer: " + (", ".join(f"{layer} {count}" for layer, count in sorted(layer_changes.items()))
@@ -187,12 +232,71 @@ def main():
     if outside_layers:
         faults.append(f"shapes changed on {', '.join(outside_layers)}, which a metal-only fix keeps")
 
+    # Nets of the connection list
+    # A listed input leaves a net, such as its group's tie net or a spare flop's scan input, which then
+    # loses a pin and may lose wires. Those nets may change as well as the listed ones.
+    if connections:
+        base_pins = pin_nets(base["NETS"])
+        fix_pins = pin_nets(fix["NETS"])
+        components = {unescape(name) for name in fix["COMPONENTS"]}
+        listed = {net for _, _, net in connections}
+        left = set()
+        misplaced = []
+        for instance, pin, net in connections:
+            if instance not in components:
+                faults.append(f"listed cell {instance} is not in the fix")
+                continue
+            old = base_pins.get((instance, pin))
+            if old is not None and old != net:
+                left.add(old)
+            now = fix_pins.get((instance, pin))
+            if now != net:
+                misplaced.append(f"{instance}/{pin} is {'open' if now is None else 'on ' + now}, not on {net}")
+        if misplaced:
+            faults.append(f"{len(misplaced)} listed pin{'s are' if len(misplaced) > 1 else ' is'} not on "
+                          f"{'their' if len(misplaced) > 1 else 'its'} listed net, such as {misplaced[0]}")
+        listed_pins = {(instance, pin) for instance, pin, _ in connections}
+        unlisted = sorted(pin for pin in set(base_pins) | set(fix_pins)
+                          if base_pins.get(pin) != fix_pins.get(pin) and pin not in listed_pins)
+        if unlisted:
+            instance, pin = unlisted[0]
+            faults.append(f"{len(unlisted)} pin{'s' if len(unlisted) > 1 else ''} that the list does not name "
+                          f"moved, such as {instance}/{pin} from {base_pins.get((instance, pin)) or 'no net'} "
+                          f"to {fix_pins.get((instance, pin)) or 'no net'}")
+        allowed = listed | left
+        outside_pins = [name for name in repinned if unescape(name) not in allowed]
+        outside_wires = {name: layers for name, layers in net_layers.items() if unescape(name) not in allowed}
+        outside_changes = collections.Counter()
+        for layers in outside_wires.values():
+            outside_changes.update(layers)
+        moved = sum(base_pins.get(pin) != fix_pins.get(pin) for pin in listed_pins)
+        print(f"Connection list: {len(connections)} pins on {len(listed)} nets, {moved} pins moved, {len(left)} "
+              f"nets left by listed pins; {len(repinned) - len(outside_pins)} of these with other pins, "
+              f"{rewired - len(outside_wires)} with other wiring")
+        print(f"Nets outside the list: {len(outside_pins)} with other pins, {len(outside_wires)} with other "
+              f"wiring, changed shapes by layer: "
+              + (", ".join(f"{layer} {count}" for layer, count in sorted(outside_changes.items())) or "none"))
+        for name in sorted(set(outside_pins) | set(outside_wires))[:50]:
+            layers = ", ".join(f"{layer} {count}" for layer, count in sorted(outside_wires.get(name, {}).items()))
+            print(f"  outside the list: {name}{' with other pins' if name in outside_pins else ''}"
+                  f"{', shapes ' + layers if layers else ''}")
+        if outside_pins:
+            faults.append(f"{len(outside_pins)} net{'s' if len(outside_pins) > 1 else ''} outside the connection "
+                          f"list with other pins, such as {outside_pins[0]}")
+        if outside_wires:
+            example = sorted(outside_wires)[0]
+            layers = ", ".join(sorted(outside_wires[example]))
+            faults.append(f"{len(outside_wires)} net{'s' if len(outside_wires) > 1 else ''} outside the connection "
+                          f"list rerouted, such as {example} on {layers}")
+
     for fault in faults:
         print(f"FAIL: {fault}")
     if faults:
         print(f"FAIL: metal fix check: {len(faults)} fault{'s' if len(faults) > 1 else ''}")
         return 1
-    print(f"PASS: no cell, pin or supply wire changed; {rewired} nets rewired on {', '.join(sorted(layer_changes))} only")
+    scope = ", all of them of the connection list" if connections else ""
+    print(f"PASS: no cell, pin or supply wire changed; {rewired} nets rewired on "
+          f"{', '.join(sorted(layer_changes))} only{scope}")
     return 0
 
 

@@ -18,6 +18,10 @@ proc um {value} {
 
 # Faults by part of the check, printed after the tables
 set parts {groups "Group contents" tie "Tie-offs" flops "Spare flops" reach "Reach"}
+set with_list [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""}]
+if {$with_list} {
+    set parts [linsert $parts 2 used "Used cells"]
+}
 set faults [dict create]
 foreach part [dict keys $parts] {
     dict set faults $part {}
@@ -59,6 +63,28 @@ dict for {kind master} $kinds {
     if {[[ord::get_db] findMaster $master] eq "NULL"} {
         error "no master $master for spare $kind"
     }
+}
+
+# Connection list of a metal fix
+# The cells that it names are used: each listed pin must be on its listed net and their other inputs
+# stay on the tie net. Every other spare keeps the rules of an unused cell.
+set used [dict create]
+set listed_groups [dict create]
+if {$with_list} {
+    source [file join [file dirname [info script]] .. flow connections.tcl]
+    foreach row [read_connections $::env(CHECK_SPARES_USED)] {
+        lassign $row group instance pin net kind
+        dict set used $instance $pin $net
+        dict set listed_groups $instance $group
+    }
+}
+
+proc listed_pins {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $::used $name]} {
+        return [dict get $::used $name]
+    }
+    return {}
 }
 
 # Macros and bands
@@ -140,6 +166,7 @@ foreach inst [$block getInsts] {
 set spare_cells 0
 set spare_area 0.0
 set complete {}
+set group_use [dict create]
 set table {}
 for {set index 0} {$index < $group_count} {incr index} {
     set group [format %02d $index]
@@ -149,8 +176,12 @@ for {set index 0} {$index < $group_count} {incr index} {
     }
     set whole 1
     set x0 ""
+    set used_kinds {}
     dict for {kind master} $kinds {
         set name ${prefix}_g${group}_$kind
+        if {[dict exists $used $name]} {
+            lappend used_kinds $kind
+        }
         if {![dict exists $cells $kind]} {
             fault groups "$name is missing"
             set whole 0
@@ -176,21 +207,65 @@ for {set index 0} {$index < $group_count} {incr index} {
         set x1 [expr {max($x1, [$box xMax])}]
         set y1 [expr {max($y1, [$box yMax])}]
     }
+    dict set group_use $group $used_kinds
     if {$x0 eq ""} {
         lappend table [list $group "" "" "" {} [dict size $kinds]]
         continue
     }
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    if {$whole} {
+    if {$whole && ![llength $used_kinds]} {
         lappend complete [list $group $x $y]
     }
     lappend table [list $group $x $y [band_clocks $x $y [expr {$index / $rows}] [expr {$index % $rows}]] $cells \
         [expr {[dict size $kinds] - [dict size $cells]}]]
 }
 
+# Used cells
+# A listed pin left on its tie net or on a flop's scan input is named as such, since that is how a
+# connection that the fix missed shows.
+set listed_pins 0
+dict for {instance pins} $used {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+    }
+    if {$inst eq "NULL"} {
+        fault used "listed cell $instance is not in the layout"
+        continue
+    }
+    set group [dict get $listed_groups $instance]
+    if {[regexp "^${prefix}_(g\\d+)_" $instance -> spare_group] && $spare_group ne $group} {
+        fault used "$instance is listed in group $group"
+    }
+    set tie_name [expr {[string match g* $group] ? "${prefix}_${group}_tielo" : ""}]
+    set scan_term [$inst findITerm SI]
+    set scan_net [expr {$scan_term eq "NULL" ? "NULL" : [$scan_term getNet]}]
+    dict for {pin net} $pins {
+        incr listed_pins
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL"} {
+            fault used "$instance has no pin $pin"
+            continue
+        }
+        set found [$term getNet]
+        if {$found eq "NULL"} {
+            fault used "listed pin $pin of $instance is open, not on $net"
+        } elseif {[$found getName] eq $net} {
+            continue
+        } elseif {[$found getName] eq $tie_name} {
+            fault used "listed pin $pin of $instance is on its group's tie net, not on $net"
+        } elseif {$pin eq "D" && $found eq $scan_net} {
+            fault used "listed pin D of $instance is on its scan input's net [$found getName], not on $net"
+        } else {
+            fault used "listed pin $pin of $instance is on [$found getName], not on $net"
+        }
+    }
+}
+
 # Tie-offs
 # Every gate input is on the net that its group's tie cell drives, and no gate output has a load.
+# Listed pins of used gates are the used cells' part.
 proc loads {net except} {
     set count [llength [$net getBTerms]]
     foreach term [$net getITerms] {
@@ -236,9 +311,11 @@ foreach row $table {
         if {![dict exists $cells $kind]} continue
         set inst [dict get $cells $kind]
         incr gate_count
+        set listed [listed_pins $inst]
         foreach term [$inst getITerms] {
             set pin [[$term getMTerm] getName]
             set net [$term getNet]
+            if {[dict exists $listed $pin]} continue
             if {[$term isInputSignal]} {
                 if {$net eq "NULL"} {
                     fault tie "input $pin of [$inst getName] is open"
@@ -344,6 +421,7 @@ proc flop_clock {inst} {
 set clock_counts [dict create]
 set group_clocks [dict create]
 set flop_count 0
+set used_flops 0
 set buffered_data {}
 foreach row $table {
     lassign $row group x y band cells
@@ -364,6 +442,8 @@ foreach row $table {
         set data_net [[$inst findITerm D] getNet]
         if {$scan_net eq "NULL"} {
             fault flops "SI of $name is open"
+        } elseif {[dict exists [listed_pins $inst] D]} {
+            incr used_flops
         } elseif {$data_net eq "NULL"} {
             fault flops "D of $name is open"
         } elseif {$data_net ne $scan_net} {
@@ -422,6 +502,7 @@ proc in_halo {x y} {
 proc worst_point {rows centres step} {
     set worst {-1 0 0 ""}
     set points 0
+    set beyond 0
     foreach row $rows {
         set box [$row getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -440,41 +521,58 @@ proc worst_point {rows centres step} {
                 }
             }
             if {$nearest < 0} {
-                return [list inf $x $y "" $points]
+                return [list inf $x $y "" $points $points]
             }
             if {$nearest > [lindex $worst 0]} {
                 set worst [list $nearest $x $y $nearest_group]
             }
+            if {[um $nearest] > $::max_distance} {
+                incr beyond
+            }
         }
     }
-    return [list {*}$worst $points]
+    return [list {*}$worst $points $beyond]
 }
 
-lassign [worst_point [$block getRows] $complete $dbu] worst worst_x worst_y worst_group points
+# A fix leaves the groups that it uses incomplete, so with a connection list the reach is a figure of
+# the unused groups only: the worst distance is reported and a shortfall does not fail the check.
+lassign [worst_point [$block getRows] $complete $dbu] worst worst_x worst_y worst_group points beyond
 if {!$points} {
     fault reach "the layout has no rows outside the macro halos"
-} elseif {$worst eq "inf"} {
+} elseif {!$with_list && $worst eq "inf"} {
     fault reach "no group is complete, so no point of the standard-cell area is within reach"
-} elseif {[um $worst] > $max_distance} {
+} elseif {!$with_list && [um $worst] > $max_distance} {
     fault reach [format "point (%.2f, %.2f) um of the standard-cell area is %.2f um from the nearest complete group (g%s), more than %s um" \
         [um $worst_x] [um $worst_y] [um $worst] $worst_group $max_distance]
 }
 
 # Tables
-puts [format "Spare groups: %d on a %d by %d grid, %d complete, %d cells of %d kinds, %d gates, %d flops, %.2f um2" \
-    $group_count $columns $rows [llength $complete] $spare_cells [dict size $kinds] $gate_count $flop_count $spare_area]
+set used_groups [lmap group [dict keys $group_use] {
+    if {![llength [dict get $group_use $group]]} continue
+    set group g$group
+}]
+if {$with_list} {
+    puts [format "Spare groups: %d on a %d by %d grid, %d used, %d complete and unused, %d cells of %d kinds, %d gates, %d flops, %.2f um2" \
+        $group_count $columns $rows [llength $used_groups] [llength $complete] $spare_cells [dict size $kinds] \
+        $gate_count $flop_count $spare_area]
+} else {
+    puts [format "Spare groups: %d on a %d by %d grid, %d complete, %d cells of %d kinds, %d gates, %d flops, %.2f um2" \
+        $group_count $columns $rows [llength $complete] $spare_cells [dict size $kinds] $gate_count $flop_count $spare_area]
+}
 puts ""
-puts [format "%-5s %9s %9s  %-10s %-20s %-20s %s" group "x (um)" "y (um)" band [lindex $flop_kinds 0] \
+set header [format "%-5s %9s %9s  %-10s %-20s %-20s %s" group "x (um)" "y (um)" band [lindex $flop_kinds 0] \
     [lindex $flop_kinds 1] "missing cells"]
+puts [expr {$with_list ? "$header  used cells" : $header}]
 foreach row $table {
     lassign $row group x y band cells missing
     set clocks [dict get $group_clocks $group]
+    set use [expr {$with_list ? [format "%-13d  %s" $missing [join [dict get $group_use $group]]] : $missing}]
     if {$x eq ""} {
-        puts [format "%-5s %9s %9s  %-10s %-20s %-20s %d" g$group - - - - - $missing]
+        puts [format "%-5s %9s %9s  %-10s %-20s %-20s %s" g$group - - - - - $use]
         continue
     }
-    puts [format "%-5s %9.3f %9.3f  %-10s %-20s %-20s %d" g$group [um $x] [um $y] [lindex $band 0] \
-        {*}$clocks $missing]
+    puts [format "%-5s %9.3f %9.3f  %-10s %-20s %-20s %s" g$group [um $x] [um $y] [lindex $band 0] \
+        {*}$clocks $use]
 }
 puts ""
 puts [format "%-6s %8s %12s" chain flops "spare flops"]
@@ -504,12 +602,26 @@ set summaries [dict create \
     flops "every one of the $flop_count spare flops has D on its own scan input ([llength $buffered_data] through buffers or hold cells), is in a chain and on its band's clock" \
     reach [format "every one of %d points of the standard-cell area is within %s um of a complete group (worst %.2f um at (%.2f, %.2f) um, g%s)" \
         $points $max_distance [um [expr {$worst eq "inf" ? 0 : $worst}]] [um $worst_x] [um $worst_y] $worst_group]]
+if {$with_list} {
+    dict set summaries used "all $listed_pins listed pins of [dict size $used] cells are on their listed nets"
+    dict set summaries tie "every unlisted input of the $gate_count spare gates is on its group's tie net and every unlisted gate output is open"
+    dict set summaries flops "every one of the $flop_count spare flops is in a chain and on its band's clock, and the [expr {$flop_count - $used_flops}] unused ones have D on their own scan input ([llength $buffered_data] through buffers or hold cells)"
+    if {$worst eq "inf"} {
+        set reach_figure "no complete unused group is left"
+    } else {
+        set reach_figure [format "worst point (%.2f, %.2f) um is %.2f um from the nearest complete unused group (g%s), %d of %d points beyond %s um" \
+            [um $worst_x] [um $worst_y] [um $worst] $worst_group $beyond $points $max_distance]
+    }
+    dict set summaries reach "Reach, a figure with the connection list: [llength $used_groups] groups used ([join $used_groups {, }]); $reach_figure"
+}
 set failed 0
 foreach {part title} $parts {
     set count [llength [dict get $faults $part]]
     if {$count} {
         puts "FAIL: $title: [count_of $count fault]"
         incr failed $count
+    } elseif {$with_list && $part eq "reach"} {
+        puts [dict get $summaries $part]
     } else {
         puts "PASS: [dict get $summaries $part]"
     }

@@ -11,9 +11,10 @@ CHECKS_NETLIST = $(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).v
 CHECKS_SPEF ?= $(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).spef
 CHECKS_LAYOUT = $(if $(filter $(CHECKS_STAGE),$(STAGES)),$(CHECKS_FLOW_DIR)/$(CHECKS_STAGE).odb,$(CHECKS_DEF))
 
-# RTL and netlist of the reset simulation
+# RTL, netlist and bench of the reset simulation
 RESET_RTL_FILES ?= $(RTL_FILES)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_BENCH ?= tb/reset_x_tb.sv
 
 # Every check is stopped after this many seconds, and a stopped check fails.
 CHECK_SECONDS ?= 600
@@ -94,14 +95,14 @@ check-reset-x: check-reset-x-rtl check-reset-x-gates
 check-reset-x-rtl:
 	$(need_simulator)
 	@mkdir -p $(RESET_DIR)
-	printf '%s\n' $(RTL_MODELS) $(RESET_RTL_FILES) tb/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(RTL_MODELS) $(RESET_RTL_FILES) $(RESET_BENCH) > $(RESET_DIR)/rtl.f
 	$(call simulation,$(call reset_rtl,$(RESET_DIR)/rtl.f),$(RESET_DIR)/rtl.log,6)
 
 check-reset-x-gates: $(RESET_NETLIST)
 	$(need_simulator)
 	@mkdir -p $(RESET_DIR)
 	$(rename_cells) $(RESET_NETLIST) > $(RESET_DIR)/netlist.v
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RESET_DIR)/netlist.v tb/reset_x_tb.sv > $(RESET_DIR)/gates.f
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RESET_DIR)/netlist.v $(RESET_BENCH) > $(RESET_DIR)/gates.f
 	$(call simulation,$(simulate_netlist) -f $(RESET_DIR)/gates.f --top reset_x_tb,$(RESET_DIR)/gates.log,6)
 
 # Bad input: a reset synchronizer whose output never asserts, so nothing in the design is reset.
@@ -109,7 +110,7 @@ check-reset-x-bad:
 	$(need_simulator)
 	@mkdir -p $(RESET_DIR)
 	printf '%s\n' $(RTL_MODELS) $(filter-out %/drq_reset_sync.sv,$(RTL_FILES)) \
-		$(CASES_DIR)/drq_reset_sync_stuck.sv tb/reset_x_tb.sv > $(RESET_DIR)/bad.f
+		$(CASES_DIR)/drq_reset_sync_stuck.sv $(RESET_BENCH) > $(RESET_DIR)/bad.f
 	! $(call simulation,$(call reset_rtl,$(RESET_DIR)/bad.f),$(RESET_DIR)/bad.log,6)
 	$(call expect_failure,$(RESET_DIR)/bad.log,'unknown core outputs',Reset check)
 
