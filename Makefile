@@ -294,7 +294,8 @@ ci-checks-bad:
 # release 1.1, the flow through placement with its own checks, and the early sign-off run on the
 # stitched placement, then the same for release 1.2 with its lock, design and bench checks and for
 # release 1.3 with its lock and design checks and its spare check. The last two run side by side,
-# since each is a run of its own from release 1.0's floorplan.
+# since each is a run of its own from release 1.0's floorplan. Release 1.4 follows with its lock,
+# design and bench checks and its connection list's taps on release 1.3's stitched placement.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
 ifeq ($(GRADE),)
@@ -305,10 +306,12 @@ endif
 	$(signoff_run) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def
 ifeq ($(GRADE),)
 	$(MAKE) -j2 --output-sync=recurse grade-ci spare-ci
+	$(MAKE) metal-ci
 endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
-# does not make, for release 1.0, the ECO of release 1.1 and the grade of release 1.2 in turn
+# does not make, for release 1.0, the ECO of release 1.1, the grade of release 1.2, release 1.3 and
+# its metal fix, release 1.4, in turn
 signoff: all
 	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(LEVEL)
 	$(MAKE) final-checks
@@ -316,6 +319,7 @@ ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) spare-signoff
+	$(MAKE) metal-signoff
 else
 	$(MAKE) equiv EQUIV_STAGE=finish
 endif
@@ -370,7 +374,11 @@ spare-%: $(SPARE_START)
 metal: spare
 	$(SPARE_MAKE) metal-all
 
-# Target NAME of release 1.4, such as metal-signoff or metal-ci
+# CI needs no layout of release 1.3 beyond the stitched placement that spare-ci makes.
+metal-ci: $(SPARE_START)
+	$(SPARE_MAKE) metal-ci
+
+# Target NAME of release 1.4, such as metal-signoff or metal-check-views
 metal-%: spare
 	$(SPARE_MAKE) metal-$*
 else

@@ -4,22 +4,22 @@
 # combinational nets synthesis named, so each is given with what it carries. A new net is made by the
 # fix. The pins of a used cell that are not listed stay on the group's tie net. Three rows that are not
 # spare cells move the D pins of existing registers onto new nets. An AOI22 with both inputs of each
-# pair on one net serves as a NOR2.
+# pair on one net serves as a NOR2, and a NAND2 with both inputs on one net as an inverter.
 #
 #group instance                           pin  net                  kind  note
-g47    spare_g47_nor0                     A    _18018_              tap   lane 7: relu sends the value to the zero point
-g47    spare_g47_nor0                     B    _18054_              tap   lane 7: zero-point sum not below -128, where relu leaves it
-g47    spare_g47_nor0                     Y    clip7_low            new   lane 7: clipped below
-g47    spare_g47_aoi0                     A1   clip7_low            new
-g47    spare_g47_aoi0                     A2   clip7_low            new
-g47    spare_g47_aoi0                     B1   _18056_              tap   lane 7: zero-point sum above 127
-g47    spare_g47_aoi0                     B2   _18056_              tap
-g47    spare_g47_aoi0                     Y    clip7_n              new   lane 7: not clipped
-g47    spare_g47_nor1                     A    clip7_n              new
-g47    spare_g47_nor1                     B    _11600_              tap   core reset, active high
-g47    spare_g47_nor1                     Y    clip7_d              new   lane 7: clip decision, held low in reset
-g47    spare_g47_flop0                    D    clip7_d              new   lane 7: clip register on core_clk
-g47    spare_g47_flop0                    QN   scan_chain7_34812    tap   scan output, unchanged
+g44    spare_g44_nor0                     A    _18018_              tap   lane 7: relu sends the value to the zero point
+g44    spare_g44_nor0                     B    _18054_              tap   lane 7: zero-point sum not below -128, where relu leaves it
+g44    spare_g44_nor0                     Y    clip7_low            new   lane 7: clipped below
+g44    spare_g44_aoi0                     A1   clip7_low            new
+g44    spare_g44_aoi0                     A2   clip7_low            new
+g44    spare_g44_aoi0                     B1   _18056_              tap   lane 7: zero-point sum above 127
+g44    spare_g44_aoi0                     B2   _18056_              tap
+g44    spare_g44_aoi0                     Y    clip7_n              new   lane 7: not clipped
+g44    spare_g44_nor1                     A    clip7_n              new
+g44    spare_g44_nor1                     B    _11600_              tap   core reset, active high
+g44    spare_g44_nor1                     Y    clip7_d              new   lane 7: clip decision, held low in reset
+g44    spare_g44_flop0                    D    clip7_d              new   lane 7: clip register on core_clk
+g44    spare_g44_flop0                    QN   scan_chain7_34764    tap   scan output, unchanged
 g35    spare_g35_nor0                     A    _18072_              tap   lane 6: relu sends the value to the zero point
 g35    spare_g35_nor0                     B    _18107_              tap   lane 6: zero-point sum not below -128, where relu leaves it
 g35    spare_g35_nor0                     Y    clip6_low            new   lane 6: clipped below
@@ -111,8 +111,8 @@ g15    spare_g15_nor1                     B    net2161              tap   core r
 g15    spare_g15_nor1                     Y    clip0_d              new   lane 0: clip decision, held low in reset
 g17    spare_g17_flop1                    D    clip0_d              new   lane 0: clip register on core_clk
 g17    spare_g17_flop1                    QN   scan_chain2_34335    tap   scan output, unchanged
-g41    spare_g41_buf0                     A    scan_chain7_34812    tap   lane 7 clip register, inverted
-g41    spare_g41_buf0                     Y    clip_chain7          new   repeater
+g44    spare_g44_buf0                     A    scan_chain7_34764    tap   lane 7 clip register, inverted
+g44    spare_g44_buf0                     Y    clip_chain7          new   repeater
 g35    spare_g35_nand0                    A    clip_chain7          new
 g35    spare_g35_nand0                    B    scan_chain4_34620    tap   lane 6 clip register, inverted
 g35    spare_g35_nand0                    Y    clip_chain6          new   lanes 7 and 6 clipped
@@ -140,16 +140,16 @@ g17    spare_g17_aoi1                     A2   clip_chain2          new
 g17    spare_g17_aoi1                     B1   clip_pair0           new
 g17    spare_g17_aoi1                     B2   clip_pair0           new
 g17    spare_g17_aoi1                     Y    clip_chain0_n        new   no clip in any lane
-g14    spare_g14_buf0                     A    clip_chain0_n        new
-g14    spare_g14_buf0                     Y    clip_none            new   repeater
-g32    spare_g32_buf0                     A    net865               tap   S9 last-split tag (write enable), inverted
-g32    spare_g32_buf0                     Y    clip_write_n3        new   repeater
-g26    spare_g26_buf0                     A    clip_write_n3        new
-g26    spare_g26_buf0                     Y    clip_write_n2        new   repeater
-g20    spare_g20_buf0                     A    clip_write_n2        new
-g20    spare_g20_buf0                     Y    clip_write_n1        new   repeater
-g11    spare_g11_buf0                     A    clip_write_n1        new
-g11    spare_g11_buf0                     Y    clip_write_n         new   repeater
+g17    spare_g17_buf0                     A    clip_chain0_n        new
+g17    spare_g17_buf0                     Y    clip_none            new   repeater
+g29    spare_g29_buf0                     A    net865               tap   S9 last-split tag (write enable), inverted
+g29    spare_g29_buf0                     Y    clip_write_n2        new   repeater
+g23    spare_g23_buf0                     A    clip_write_n2        new
+g23    spare_g23_buf0                     Y    clip_write_n1        new   repeater
+g17    spare_g17_inv0                     A    clip_write_n1        new
+g17    spare_g17_inv0                     Y    clip_write           new   repeater, two inverters
+g17    spare_g17_inv1                     A    clip_write           new
+g17    spare_g17_inv1                     Y    clip_write_n         new
 g08    spare_g08_nand0                    A    _11882_              tap   command valid and not a parameter access
 g08    spare_g08_nand0                    B    _11877_              tap   command address is STATUS
 g08    spare_g08_nand0                    Y    clip_sample_n        new   no STATUS sample
@@ -180,7 +180,12 @@ g08    spare_g08_xor0                     A    _11721_              tap   old D 
 g08    spare_g08_xor0                     B    _11718_              tap   ID read starts, out of APB reset
 g08    spare_g08_xor0                     Y    id_bit0_d            new   ID bit 0 cleared
 -      u_apb.apb_prdata[0]$_DFFE_PP_      D    id_bit0_d            new
-g05    spare_g05_xor0                     A    _11723_              tap   old D of u_apb.apb_prdata[1]
-g05    spare_g05_xor0                     B    _11718_              tap   ID read starts, out of APB reset
-g05    spare_g05_xor0                     Y    id_bit1_d            new   ID bit 1 set
+g08    spare_g08_aoi1                     A1   _11723_              tap   old D of u_apb.apb_prdata[1]
+g08    spare_g08_aoi1                     A2   _11723_              tap
+g08    spare_g08_aoi1                     B1   _11718_              tap   ID read starts, out of APB reset
+g08    spare_g08_aoi1                     B2   _11718_              tap
+g08    spare_g08_aoi1                     Y    id_bit1_n            new
+g08    spare_g08_nand1                    A    id_bit1_n            new
+g08    spare_g08_nand1                    B    id_bit1_n            new
+g08    spare_g08_nand1                    Y    id_bit1_d            new   ID bit 1 set
 -      u_apb.apb_prdata[1]$_DFFE_PP_      D    id_bit1_d            new

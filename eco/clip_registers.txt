@@ -1,5 +1,5 @@
 # Release 1.4: the registers of the patched RTL that the used spare flops hold, by instance name
-spare_g47_flop0  g_lane[7].u_lane.clip_s9
+spare_g44_flop0  g_lane[7].u_lane.clip_s9
 spare_g35_flop0  g_lane[6].u_lane.clip_s9
 spare_g29_flop1  g_lane[5].u_lane.clip_s9
 spare_g29_flop0  g_lane[4].u_lane.clip_s9

@@ -124,8 +124,9 @@ metal-signoff: metal-all metal-src
 
 # Continuous integration: lock and design checks, the patched bench and the connection list against
 # release 1.3's synthesized netlist
+metal-ci: CI_CHECKS = lock,design,bench
 metal-ci: metal-src
-	$(signoff_run) $(METAL_CONFIG) --only lock,design,bench --out $(METAL_DIR)/signoff/ci
+	$(call ci_checks,$(METAL_CONFIG),$(METAL_DIR)/signoff/ci)
 	$(MAKE) metal-taps-stitched metal-taps-bad
 
 # Own checks of the fixed layout and their bad inputs
@@ -167,3 +168,15 @@ metal-taps-bad: $(FLOW_DIR)/scan_stitch.odb
 		> $(METAL_CHECKS_DIR)/bad/taps.log 2>&1
 	@grep '^FAIL' $(METAL_CHECKS_DIR)/bad/taps.log
 	$(call expect_failure,$(METAL_CHECKS_DIR)/bad/taps.log,'^FAIL   spare_g22_aoi0/B1 .*reads registers outside the lane',Tap check)
+
+# Read-back of the views, with the abstract held to release 1.3's size and pins
+METAL_VIEW_CHECKS = CHECKED_VIEWS=$(METAL_VIEWS) VIEWS_DEF=$(METAL_FINAL).def CHECKS_DIR=$(METAL_CHECKS_DIR) \
+	FOOTPRINT_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef
+
+.PHONY: metal-check-views metal-check-views-bad metal-taps metal-taps-stitched metal-taps-bad
+
+metal-check-views:
+	$(MAKE) check-views $(METAL_VIEW_CHECKS)
+
+metal-check-views-bad:
+	$(MAKE) check-views-bad $(METAL_VIEW_CHECKS)

@@ -23,6 +23,23 @@ set report $::env(FLOW_DIR)/reports/clip_route.rpt
 file delete $report
 report_scene_slack $report before
 
+# The decisions load nets of each lane's saturation logic, so the transposer bytes behind it are
+# reported before and after.
+proc report_byte_slack {report stage} {
+    set file [open $report a]
+    for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+        set registers [get_cells [format {*g_lane\[%d\]*u_buffer.byte_s9*} $lane]]
+        foreach {check delay scene} {setup max func_slow hold min func_fast} {
+            set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -to $registers] 0]
+            set line [format "%s byte_s9 lane%d %s %s slack %.1f" $stage $lane $scene $check [get_property $path slack]]
+            puts $file $line
+            puts $line
+        }
+    }
+    close $file
+}
+report_byte_slack $report before
+
 # Edit
 set congestion $::env(FLOW_DIR)/reports/clip_congestion.rpt
 file delete $congestion
@@ -58,6 +75,7 @@ write_spef $out.spef
 read_spef $out.spef
 report_scene_slack $report after
 report_loop_groups $report after
+report_byte_slack $report after
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # The new paths, at each corner and mode: into each lane's clip register, from lane 7's register to the

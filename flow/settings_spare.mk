@@ -83,5 +83,5 @@ metal_fix_vars = METAL_FIX_NAME METAL_FIX_REGISTER METAL_FIX_GATES SPARE_PREFIX
 # Release 1.4 (make metal)
 # The fix's connection list names the cells; the timing report follows the chain from lane 7's clip
 # register to the flag.
-export CLIP_CHAIN_START = spare_g47_flop0
+export CLIP_CHAIN_START = spare_g44_flop0
 export CLIP_FLAG = spare_g08_flop0

@@ -534,14 +534,14 @@ proc worst_point {rows centres step} {
     return [list {*}$worst $points $beyond]
 }
 
-# A fix leaves the groups that it uses incomplete, so with a connection list the reach is a figure of
-# the unused groups only: the worst distance is reported and a shortfall does not fail the check.
+# A fix leaves the groups that it uses incomplete, so with a connection list the reach counts the
+# complete groups that are left, and the next fix must still find one within the same distance.
 lassign [worst_point [$block getRows] $complete $dbu] worst worst_x worst_y worst_group points beyond
 if {!$points} {
     fault reach "the layout has no rows outside the macro halos"
-} elseif {!$with_list && $worst eq "inf"} {
+} elseif {$worst eq "inf"} {
     fault reach "no group is complete, so no point of the standard-cell area is within reach"
-} elseif {!$with_list && [um $worst] > $max_distance} {
+} elseif {[um $worst] > $max_distance} {
     fault reach [format "point (%.2f, %.2f) um of the standard-cell area is %.2f um from the nearest complete group (g%s), more than %s um" \
         [um $worst_x] [um $worst_y] [um $worst] $worst_group $max_distance]
 }
@@ -612,7 +612,7 @@ if {$with_list} {
         set reach_figure [format "worst point (%.2f, %.2f) um is %.2f um from the nearest complete unused group (g%s), %d of %d points beyond %s um" \
             [um $worst_x] [um $worst_y] [um $worst] $worst_group $beyond $points $max_distance]
     }
-    dict set summaries reach "Reach, a figure with the connection list: [llength $used_groups] groups used ([join $used_groups {, }]); $reach_figure"
+    dict set summaries reach "[llength $used_groups] groups used ([join $used_groups {, }]); $reach_figure"
 }
 set failed 0
 foreach {part title} $parts {
@@ -620,8 +620,6 @@ foreach {part title} $parts {
     if {$count} {
         puts "FAIL: $title: [count_of $count fault]"
         incr failed $count
-    } elseif {$with_list && $part eq "reach"} {
-        puts [dict get $summaries $part]
     } else {
         puts "PASS: [dict get $summaries $part]"
     }

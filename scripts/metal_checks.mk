@@ -89,15 +89,15 @@ metal-check-spares: metal-check-inputs
 		test $${PIPESTATUS[0]} -eq 0
 
 # Bad inputs
-# Release 1.3's cases on group 22, which the fix uses, and two against the list: lane 7's first gate
-# put back on its tie net, and an unlisted gate of group 22 on a signal net. Release 1.3's moved group
-# is left out: with the list the reach is a figure, and the metal-fix check fails on any moved cell.
-METAL_SPARE_FAULTS = missing loaded unchained data clock
+# Release 1.3's cases on group 22, which the fix uses, and on group 47, which it leaves complete, and
+# two against the list: lane 7's first gate put back on its tie net, and an unlisted gate of group 22 on
+# a signal net.
+METAL_SPARE_FAULTS = missing loaded unchained data clock moved
 METAL_USED_FAULTS = tied connected
 METAL_SPARE_FAULT_TARGETS = $(addprefix metal-check-spares-bad-,$(METAL_SPARE_FAULTS) $(METAL_USED_FAULTS))
 
-spare_fault_tied = spare_g47_nor0
-spare_fault_tied_message = '^FAIL: listed pin [AB] of spare_g47_nor0 is on its group.s tie net, not on '
+spare_fault_tied = spare_g44_nor0
+spare_fault_tied_message = '^FAIL: listed pin [AB] of spare_g44_nor0 is on its group.s tie net, not on '
 spare_fault_connected = spare_g22_nand1/A
 spare_fault_connected_message = '^FAIL: input A of spare_g22_nand1 is on .*, not on its group.s tie net'
 
