@@ -1069,7 +1069,10 @@ patch. ``rtl/`` and ``tb/`` stay as they are. The patch adds nine registers:
   set on that edge, and is cleared by the core reset.
 
 STATUS bit 2 reads the flag, and the ID constant changes in ``drq_apb``. Latency stays at nine
-cycles, because no stage of the pipeline changes.
+cycles, because no stage of the pipeline changes. A STATUS read that an APB reset cuts short can
+lose a pending clip, since the core samples and clears the flag before the read completes. Clearing
+at the end of the handshake instead would lose clips that arrive after the sample, so the interface
+specification states the case.
 
 The decision cannot use a tag at S8 inside a lane, because the last-split tags stop at S7 there,
 and the S8 registers sit behind the requantizer gate, which can close with a row still in them. A
@@ -1111,23 +1114,22 @@ The lane registers are spare flops from the north row, whose groups are all on u
 logic lies in this order along the strip (x of the S8 registers in um):
 
 =====  ========  ==================  ========================  ==========================
-Lane   S8 at x   Decision gates      Register                  Chain gate
+Lane   S8 at x   Decision gates      Register                  Chain gates
 =====  ========  ==================  ========================  ==========================
-7      307       g47                 ``spare_g47_flop0``       start
+7      307       g44                 ``spare_g44_flop0``       g44 ``buf0`` drives QN
 6      226       g35                 ``spare_g35_flop0``       g35 ``nand0``
 5      188       g27 (south row)     ``spare_g29_flop1``       g29 ``nand0`` and ``aoi1``
 4      188       g29                 ``spare_g29_flop0``       (pair with lane 5)
 3      163       g22 (middle row)    ``spare_g23_flop1``       g23 ``nand0``, ``inv0``,
 2      157       g23                 ``spare_g23_flop0``       ``nand1`` (pair 2 and 3)
-1      108       g17                 ``spare_g17_flop0``       g17 ``nand0`` and ``aoi1``
-0      108       g15 (south row)     ``spare_g17_flop1``       (pair with lane 1)
+1      108       g17                 ``spare_g17_flop0``       g17 ``nand0``, ``aoi1``,
+0      108       g15 (south row)     ``spare_g17_flop1``       ``buf0`` (pair 0 and 1)
 =====  ========  ==================  ========================  ==========================
 
 The spare flops have QN only, so the chain works on the complements of the lane registers and
 alternates NAND and NOR stages. An AOI22 with both inputs of each pair on one net serves as a NOR2,
 because a group holds only two NOR2 cells and a lane's decision takes three. The chain runs west
-from lane 7, a gate for each lane or pair of lanes, with BUFx2 repeaters in g41 (between lanes 7
-and 6) and g14 (between lane 1 and the flag):
+from lane 7, a gate for each lane or pair of lanes:
 
 ::
 
@@ -1137,8 +1139,9 @@ and 6) and g14 (between lane 1 and the flag):
     m0  = NOR(p2, NAND(QN0, QN1))              no clip in any lane
 
 The S9 write enable exists only near the sequencer at x = 240 um, as ``u_sequencer.pipe_last[8]``
-and one buffer, so its inverted copy is carried to the flag by four BUFx2 repeaters, in g32, g26,
-g20 and g11. The flag is ``spare_g08_flop0``, 6 um from the responder, and g08's gates do the rest:
+and one buffer, so its inverted copy is carried to the flag beside the chain, by the BUFx2 of g29
+and g23 and the two INVx2 of g17. The flag is ``spare_g08_flop0``, 6 um from the responder, and
+g08's gates do the rest:
 
 ::
 
@@ -1150,31 +1153,46 @@ g20 and g11. The flag is ``spare_g08_flop0``, 6 um from the responder, and g08's
 
 The old D of ``cmd_rdata[2]`` is 0 whenever STATUS is sampled, since bit 2 of STATUS read as 0, so
 the new D only adds the flag in those cycles. The ID read loads bits 0 and 1 of ``apb_prdata`` with
-1 and 0 before the fix, so one XOR2 on each bit's D, with the ID read term on its other input,
-flips both: g08's and g05's ``xor0``. The fix uses 50 gates and 9 flops of 15 groups:
+1 and 0 before the fix, and with the ID read term ``t`` of the old logic bit 0 takes ``XOR(old, t)``
+and bit 1 ``NAND(n, n)`` with ``n = AOI22(old, old, t, t)``, all in g08.
+
+Repeaters come from the groups that the chain already uses, and lane 7 takes g44 rather than g47,
+because every group that a fix touches is lost to the next fix, and g47 alone covers the north-east
+corner. The fix uses 48 gates and 9 flops of 9 groups, and leaves 39 groups complete. Every point of
+the standard-cell area is then still within 25 um of a complete group, which the spare check with
+the connection list requires.
 
 =========================  ======  =========================================================
 Use                        Gates   Groups
 =========================  ======  =========================================================
-Lane decisions             24      g47, g35, g27, g29, g22, g23, g17, g15
+Lane decisions             24      g44, g35, g27, g29, g22, g23, g17, g15
 Chain                      8       g35, g29, g23, g17
-Repeaters                  6       g41, g14 (chain), g32, g26, g20, g11 (write enable)
-Flag and read data         10      g08
-ID                         2       g08, g05
+Repeaters                  6       g44 and g17 (chain), g29, g23 and g17 (write enable)
+Flag and read data         7       g08
+ID                         3       g08
 =========================  ======  =========================================================
 
 Each used flop keeps its place in its scan chain. Only its D leaves the link, and its QN, which drives
-the next scan input, gains the chain gate as a load.
+the next scan input, gains the chain gate as a load. The connection stage stops unless each used
+flop's D is on the same net as its scan input, so a link that hold repair split with a delay cell
+would need another flop; the nine chosen ones are plain links.
 
 Timing
 ~~~~~~
 
 Each half of the path has its own cycle. The decision is local: from the S8 registers through the
-existing zero-point sum, three spare gates and up to 40 um of wire to the north row. The chain is
-about 260 um from lane 7 to the flag, in seven gates and two repeaters, with the flag's logic after
-it. The write enable's 190 um of wire with four repeaters runs beside it. The shortest new paths are
-the flag's loop through its own QN (an inverter, the AOI22 and a NOR2) and the read data bit after
-it, which at FF need no delay cell.
+existing zero-point sum, three spare gates and a link of up to 51 um to the north row (lanes 0 and 5,
+whose gates sit in the south row). The taps load nets of the saturation logic, so the transposer
+bytes behind it lose some slack, and the stage reports them per lane before and after the fix. Both
+the decision into the lane register and the bytes must keep positive setup slack at SS, since a
+metal fix cannot resize the cells of the cone.
+
+The chain is about 260 um from lane 7 to the flag, in seven gates and two repeaters, with the
+flag's logic after it, all in one cycle. The write enable's 190 um of wire runs beside it with its
+four repeaters. A slow stage would take another group's BUFx2 or INVx2 as a repeater. The shortest new paths are from the flag's QN: through the OAI22 into
+``cmd_rdata[2]``, one gate between two flops, and the flag's own loop through an inverter, the AOI22
+and a NOR2. At FF they need no delay cell if the two flops' clocks are close, and g08's ``hold0`` is
+left for them otherwise.
 
 The fix's stage reports the slack of every new endpoint at each corner and mode in
 ``build/metal/flow/reports/clip_paths.rpt``, and the run record gives the figures.
@@ -1197,7 +1215,9 @@ The fix's stages
    tapped nets, the tie nets of the used groups and the scan links that the used flops' D pins
    left), and closes the incremental route. The stage prints the overflow that remains and stops
    unless it is zero. Detailed routing then reroutes those nets, and the stage stops on any
-   violation. Nothing is placed, resized or removed, and fill stays.
+   violation. The router moves wires next to the nets it routes, so every other net is held as a
+   special net meanwhile, with its wire's shapes as special wires, and gets its own wire back after
+   the route. Nothing is placed, resized or removed, and fill stays.
 
 The final files, the GDS, the views and the spare list then follow as for release 1.3. The spare
 list marks the cells that the fix used.
