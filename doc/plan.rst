@@ -860,7 +860,7 @@ mode it loads its neighbour's data, so its D is timed like any other flop's inpu
 known data. A fix that uses the flop cuts only that link. The stitcher takes the spare flops in with
 the other flops, which is why they carry no dont_touch. Hold repair may later put a hold cell on
 either pin, so D and SI can end on two nets that the same link drives through buffers, which serves
-the same purpose. The 93 spare flops on ``core_clk`` add 6 to 17 flops to each core chain, about 12 on
+the same purpose. The 93 spare flops on ``core_clk`` add 3 to 16 flops to each core chain, 11.6 on
 average, and the three on ``apb_clk`` go into chain 8, so no chain mixes clocks.
 
 A spare's D is a functional load of the flop ahead of it in the chain. Behind a synchronizer's first

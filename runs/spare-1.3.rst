@@ -56,7 +56,8 @@ g00, g03 and g04 east into the channel, g01 north above the macro. Utilization w
 the spares stage: 53.56% (release 1.1's netlist alone 53.02%).
 
 The spare check of run 5's final layout gives 96 spare flops: 3 on ``apb_clk`` (chain 8), 37 on the
-ungated ``core_clk``, 28 on accumulate gates and 28 on requantize gates, 6 to 17 in each core chain.
+ungated ``core_clk``, 28 on accumulate gates and 28 on requantize gates, 3 to 16 in each core chain (15, 12, 14, 14, 15,
+4, 3 and 16 in chains 0 to 7; this record gave 6 to 17 until release 1.4's work read the table again).
 Three have D and SI on two hold-buffered copies of their link. No point of the standard-cell area is
 more than 17.78 um from a complete group (at (61.53, 38.20) um, g11).
 
