@@ -265,3 +265,32 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,706 (the same layout)
+   * - Release 1.4, run 1: first connections on 16 groups (record *Release 1.4: a metal-only fix on
+       release 1.3*)
+     - f18765e
+     - pre-route proof INCONCLUSIVE until the used flops are renamed in a copy; routed, but 9 nets
+       outside the list rerouted
+     - +32.6 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0
+     - 0
+     - 11,706 (release 1.3's cells, none added)
+   * - Release 1.4, run 2: other nets held while the fix routes
+     - f18765e, 88935fb
+     - sign-off, 29 pass, record open (no row yet); 116 nets rewired, all of the list; reach 36.42 um
+     - +38.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 11,706 (the same cells)
+   * - Release 1.4, run 3: 9 groups
+     - 0521f2a
+     - sign-off, 29 pass, record open (no row yet); 110 nets rewired, all of the list; reach 22.15 um
+     - +38.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 11,706 (the same cells)
