@@ -50,6 +50,23 @@ drq_eco,setup_slack_ns,0.056802
 drq_eco,synth_cells,41980
 drq_eco,timed_endpoints,42704
 drq_eco,wire_length_um,321371
+drq_metal,bench_latency_cycles,9
+drq_metal,bench_rows_per_cycle,1
+drq_metal,bench_traffic_end_ns,5574.5
+drq_metal,bench_traffic_start_ns,2589.8
+drq_metal,cell_area_um2,7902.97
+drq_metal,core_area_um2,19282
+drq_metal,die_area_um2,20939.2
+drq_metal,excepted_endpoints,1220
+drq_metal,exceptions,10
+drq_metal,hold_slack_ns,0.012253
+drq_metal,max_delays_ns,0.9375
+drq_metal,period_ns,0.9375
+drq_metal,power_mw,90.9278
+drq_metal,setup_slack_ns,0.038367
+drq_metal,synth_cells,42173
+drq_metal,timed_endpoints,43088
+drq_metal,wire_length_um,328043
 drq_spare,bench_latency_cycles,9
 drq_spare,bench_rows_per_cycle,1
 drq_spare,bench_traffic_end_ns,5574.5
