@@ -294,3 +294,12 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,706 (the same cells)
+   * - Release 1.4, release run (record *Release 1.4*)
+     - 894f5d1
+     - SIGNOFF PASS for the five releases, ``--release`` of release 1.4 passes, views and bad cases
+     - +38.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 11,706 (7,903 cells, 3,803 macros, none added)

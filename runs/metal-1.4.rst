@@ -72,7 +72,7 @@ on 48 gates, 9 flops and the D pins of 3 registers. Every tapped net carries wha
 
 .. code-block:: text
 
-   Connections: 182 pins of 60 cells, 44 new nets, 110 nets with changed pins
+   Connections: 182 pins of 60 cells, 48 new nets, 110 nets with changed pins
    Overflow after the incremental route: 0 gcell edges
    Nets held as special nets while the fix routes: 52736
    [INFO DRT-0199]   Number of violations = 0.
