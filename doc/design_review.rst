@@ -549,8 +549,10 @@ release run of release 1.3 on commit 6cd02d4, which the README names (runs/ reco
        configuration keep the clock tree frozen with a goal on the nets rerouted.
      - practice metal-only fix (``make spare-metal-fix``, runs/ record *Release 1.3: a practice
        metal-only fix*)
-     - in part: the router rewired only the practice fix's four nets and no clock net; holding the
-       other wires as special nets was not needed there and is untried
+     - passes in release 1.4: the router moved nine neighbours until the other nets were held as
+       special nets; then only the connection list's 110 nets were rewired, and the frozen check
+       of ``drq_metal`` kept the clock tree (records *Release 1.4: a metal-only fix on release 1.3*
+       and *Release 1.4*)
    * - R6
      - The plan listed only some of the checks that a fix must pass, and nothing held M8 and M9.
      - medium
@@ -558,8 +560,10 @@ release run of release 1.3 on commit 6cd02d4, which the README names (runs/ reco
        outline, pins, pin order and clock tree, with M8, M9 and their vias listed, and goals of no
        cell added or moved.
      - practice metal-only fix: ``check_metal_fix.py`` and the sign-off of ``drq_spare_fix``
-     - in part: SIGNOFF PASS; cells, fill, pins, supply wiring and M8 and M9 held by the own check
-       (its moved-cell case fails); no frozen entry for the clock tree or goal on rerouted nets
+     - passes in release 1.4: ``drq_metal``'s locked frozen check keeps base layers, clock tree,
+       outline, pins, pin order and M8 and M9 against release 1.3, with 0 cells added, moved,
+       removed or resized, and the own metal-fix check holds the rerouted nets to the connection
+       list (record *Release 1.4*)
    * - R7
      - A metal fix is valid only on the taped-out base layers, and ``make signoff`` rebuilds release
        1.3 from its commit.
@@ -593,7 +597,9 @@ release run of release 1.3 on commit 6cd02d4, which the README names (runs/ reco
      - In part. Demand at every group is judged after the tree and repairs, at global route, and the
        flow stops before detailed routing at 100%. Free tracks on the routed layout are not measured.
      - ``flow/spare_congestion.tcl`` in every run, figures in the run record
-     - in part: worst group 91.9% at global route (release run); free tracks not measured
+     - in part: worst group 91.9% at global route (release run of release 1.3); free tracks
+       measured in release 1.4 around the nine groups that its fix uses (``make metal-tracks``,
+       record *Release 1.4: a metal-only fix on release 1.3*), not around the others
    * - R11
      - The +9.2 ps of FF hold was prose only.
      - minor
@@ -609,3 +615,139 @@ release run of release 1.3 on commit 6cd02d4, which the README names (runs/ reco
        53.56% with the spares and 84 um2 below 54%.
      - ``check-utilization`` on the spares stage
      - passes: 53.56% (release run)
+
+Release 1.4: a metal-only fix on release 1.3
+--------------------------------------------
+
+The plan of the clip flag and its metal-only fix (DRQ slice plan, section A metal-only fix on
+release 1.3) was reviewed twice. Cases E1 to E5 come from the review that went with the release's
+specification, by a reviewer given the requirements, the plan and the released design, who worked
+the section by reading. Cases F1 to F8 come from a second reviewer who had no part in the release,
+given the requirements, the project's plan and the patch only, who also worked by reading and ran
+nothing, so the delays in F3 are estimates. The bench runs named here are those of the patched
+sources (``build/metal/src``), the own checks run with ``make metal-final-checks`` and their bad
+inputs with ``make metal-final-checks-bad``. The status column gives the release run named in the
+README (runs/ record *Release 1.4*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - Inside a lane the last-split tags stop at S7, and the S8 registers sit behind the
+       requantizer gate, which closes with the last row still in them. A one-row tile that clips
+       lane 7, followed by an idle drain, keeps the decision high, so every later read returns bit
+       2 set; the unreset data registers can give 0x0000_2007 on the first quiet read after a core
+       reset; first and middle splits behind a last row are counted.
+     - serious
+     - Each lane's decision is taken into a register on the free clock and qualified at S9 by the
+       write enable, the S9 last-split tag. The tapped nets come from release 1.3's final netlist
+       and each is checked against the patched RTL: by its function over all values of the
+       registers it reads, and by the proof of the connected netlist before routing.
+     - ``test=clip`` (one-row tile then idle and two reads, clipping first split behind a last
+       row, first quiet read after a core reset), ``make metal-taps``, the pre-route proof
+       (``metal-connect-equiv``), ``make metal-equiv``, sign-off equiv and rtl
+     - passes: ``test=clip``, 70 of 70 taps, both proofs EQUIVALENT, equiv and rtl pass (release run)
+   * - E2
+     - The budget counted about half the gate levels. Decision, seven chain gates of x1 cells
+       each driving about 40 um and the flag's logic come to twelve or more levels in one cycle.
+     - serious
+     - The lane registers give the decision and the chain a cycle each. The repeaters are BUFx2 and
+       INVx2 of the groups on the way.
+     - sign-off slack at SS, the new paths in ``reports/clip_paths.rpt`` and the run record
+     - passes: lane registers +88.5 to +149.3 ps at SS, the chain to the flag +335.9 ps (release run)
+   * - E3
+     - A lane register on the requantizer gate misses rows: in a two-row tile whose second row
+       clips, the clip is lost, and with the rows swapped the first row's clip counts twice.
+     - serious
+     - The lane registers are spare flops on the ungated ``core_clk`` from the north row.
+     - ``test=clip`` (two-row tiles with the clip on either row, then bubbles and first splits),
+       the spare check (the flops' clocks)
+     - passes: ``test=clip``; the nine flops on ungated ``core_clk`` (spare check)
+   * - E4
+     - An APB reset during a STATUS read loses the flag: the core samples and clears it, then the
+       access is dropped, and the next read returns bit 2 clear.
+     - medium
+     - None in the logic, because clearing at the end of the handshake would lose clips that come
+       after the sample. The interface specification states that such a read can lose a pending
+       clip.
+     - ``test=clip`` (APB resets aimed at STATUS reads, with a clip pending), checked by that rule
+     - passes: the bench's APB resets during STATUS reads (release run's bench)
+   * - E5
+     - The sample cycle of a read cannot be seen at the ports, so a row clipping in that cycle may
+       be returned by this read or the next, and a bench that is exact when quiet fails on one.
+     - medium
+     - The specification states a rule a bench can check: every clip is returned by the read in
+       progress when its row leaves S8 or by the next one, and a read returns the bit set only if
+       some row clipped after the previous read was issued.
+     - every run of the bench checks every STATUS read by that rule, and ``test=clip`` sweeps a
+       clip over each cycle of a read
+     - passes: bench 16 of 16 runs (release run)
+   * - F1
+     - The first connection list used 16 groups, 13 of them in the north row, so most of the
+       strip's top edge had no complete group within 25 um (at (121.7, 62.6) um the nearest complete
+       groups lay about 36.7 um away), and the plan's counts were wrong.
+     - serious
+     - The repeaters come from the groups that the chain already uses and lane 7 from g44, so the
+       fix takes 9 groups. The spare check with the connection list holds the 25 um rule over the
+       complete unused groups. The plan gives the counts as built: 48 gates and 9 flops.
+     - spare check with the list (``metal-check-spares``), its moved-group bad case
+     - passes: 9 groups used, worst point 22.15 um, moved-group case fails (release run)
+   * - F2
+     - The final netlist keeps the spare names, so an equivalence check that pairs registers by
+       name has no partner for the nine used flops, and ``cmd_rdata[2]`` cannot be decided.
+     - serious
+     - Seen with the equivalence checker: INCONCLUSIVE. Its proofs read a copy of the netlist in which
+       only the nine flops carry their registers' names (``eco/clip_registers.txt``). The sign-off's
+       equiv and rtl checks read the final netlist as it is.
+     - ``metal-connect-equiv``, ``metal-equiv``, sign-off equiv and rtl
+     - passes: sign-off equiv paired the nine flops (87 unused listed alone), EQUIVALENT by the checker's copy
+   * - F3
+     - The decision taps the saturation cone of each lane and adds a link of up to 51 um, and the
+       transposer bytes behind that cone had about 100 ps of slack.
+     - medium
+     - The fix stage reports each lane's byte slack before and after, and the new endpoints.
+     - ``reports/clip_route.rpt`` and ``clip_paths.rpt``, sign-off slack
+     - passes: bytes lose 13.5 to 34.5 ps and keep +86.7 ps or more at SS (record *Release 1.4: a metal-only fix on release 1.3*, run 3)
+   * - F4
+     - The shortest new hold path is from the flag's QN through the OAI22 into ``cmd_rdata[2]``, one
+       gate between two flops, and the plan named the flag's loop.
+     - minor
+     - The plan names both, and the stage reports their hold at FF. g08's delay cell stays free for
+       them.
+     - ``reports/clip_paths.rpt``, sign-off slack at FF
+     - passes: ``cmd_rdata[2]`` +31.8 ps and the flag +40.9 ps at FF, no delay cell used
+   * - F5
+     - The connection stage stops unless a used flop's D is on its scan input's net, while hold
+       repair may have split a link.
+     - minor
+     - The nine chosen flops are plain links, and otherwise the stage stops and writes nothing.
+       Another flop would then be taken.
+     - ``flow/connections.tcl`` in every run
+     - passes: the nine flops' D on their scan inputs (connection stage)
+   * - F6
+     - A row with an unknown sum after a core reset could make bit 2 unknown in a four-state run,
+       and the bench fails on an unknown bit 2 even where such a row could explain it.
+     - minor
+     - None yet. No run showed an unknown bit 2. The weakness stays listed.
+     - every run of the bench
+     - open, not seen
+   * - F7
+     - The APB-reset exception of E4 was stated in the specification only.
+     - minor
+     - The plan states it too.
+     - ``test=clip``
+     - passes
+   * - F8
+     - The patch changes ``tests/bench/drq_blocks_tb.sv``, which the copy of the relu-patched
+       sources does not hold.
+     - minor
+     - The copy takes the project's own benches too, before the patch.
+     - ``make metal-src``
+     - passes: the patch applies in every run
