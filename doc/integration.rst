@@ -13,7 +13,7 @@ sign-off run of release 1.1 (runs/ record *Release 1.1*) unless a line names ano
 Releases
 --------
 
-Every release builds from the same checkout, and all four have release 1.0's outline, pins, pin
+Every release builds from the same checkout, and all five have release 1.0's outline, pins, pin
 order and M9 supply straps. ``make`` builds them in the order of the table.
 
 =======  =========  =======  ==================  ============================================
@@ -23,6 +23,7 @@ Release  Level      Commit   Built alone by      Layout and views
 1.1      drq_eco    f136ace  ``make eco-all``    ``build/eco/flow``, ``build/eco/views``
 1.2      drq_1200   270757d  ``make grade``      ``build/1200/flow``, ``build/1200/views``
 1.3      drq_spare  6cd02d4  ``make spare``      ``build/spare/flow``, ``build/spare/views``
+1.4      drq_metal  894f5d1  ``make metal``      ``build/metal/flow``, ``build/metal/views``
 =======  =========  =======  ==================  ============================================
 
 Release 1.0 is the layout of commit c1d497b, whose clean checkout gave the release run, with
@@ -61,7 +62,18 @@ whose frozen table holds release 1.0's final layout. Its release run rebuilds re
 Release 1.3 is commit 6cd02d4, whose clean checkout gave its release run (runs/ record *Release
 1.3*). That run rebuilt releases 1.0, 1.1 and 1.2 to final DEFs equal by sha256 to those of release
 1.2's release run (aaa0e9a0..., ed6587d7... and 4938d800...), and release 1.3 to 9792881e..., the
-layout of run 5 in the record *Release 1.3: one layout with spare cells*.
+layout of run 5 in the record *Release 1.3: one layout with spare cells*. The commits after it
+up to the work on release 1.4 change documents, run records and one configuration comment, and add
+the practice metal fix.
+
+Release 1.4 is made with release 1.3's settings by ``eco/metal.mk``, on release 1.3's final
+database. ``make metal`` applies ``eco/clip.patch`` (RTL, reference model and testbench) on top of
+the relu patch to a copy of the sources in ``build/metal/src``, synthesizes it for the proofs,
+makes the connections of ``eco/clip_connections.txt``, proves the connected netlist equal to the
+patched RTL, and routes the fix. Its sign-off takes the locked limits of
+``signoff/drq_metal.limits.toml``, whose frozen table holds release 1.3's final layout. Release 1.4
+is commit 894f5d1, whose clean checkout gave its release run (runs/ record *Release 1.4*). That run
+rebuilt releases 1.0 to 1.3 to the final DEFs of release 1.3's release run by sha256.
 
 Release 1.1
 -----------
@@ -330,6 +342,101 @@ scan shift check of the delivered layout (``make spare-final-checks``, which wri
 The eight core chains have 1,243 or 1,244 flops, spare flops counted (15, 12, 14, 14, 15, 4, 3 and
 16 of them), and chain 8 has 311, so a shift takes 1,244 cycles, one more than release 1.1's 1,243.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed layout with one change that chip software asked for, made by
+metal only: STATUS bit 2, ``clipped``, tells a calibration loop that requantization saturated, and
+ID reads 0x4452_5102, so software can tell the release from the earlier ones. The base layers are
+release 1.3's as made: every cell, fill cell and clock-tree element stays where it is, and only
+signal wires on M1 to M7 and their vias change. The DRQ slice plan, section A metal-only fix on
+release 1.3 (release 1.4), gives the logic and the cells, and the DRQ slice interface, section Clip
+flag, the bit's rule.
+
+The figures in this section come from release 1.4's release run on commit 894f5d1 (runs/ record
+*Release 1.4*).
+
+For software
+~~~~~~~~~~~~
+
+=================  ===========================================================================
+Register           Release 1.4 against release 1.3
+=================  ===========================================================================
+ID (0x000)         0x4452_5102. The low byte is the revision of the register interface, 0x01 in
+                   releases 1.0 to 1.3.
+STATUS (0x004)     bit 2 ``clipped``: a lane's output value on a last-split row was saturated
+                   since the previous STATUS read. Relu rows sent to the zero point and first or
+                   middle splits never set it. A STATUS read clears it after sampling it, and a
+                   core reset clears it; an APB reset does not. The quiet value after reset is
+                   still 0x0000_2003.
+=================  ===========================================================================
+
+The bit follows the rule of the interface: every clip is returned by the STATUS read in progress
+when its row leaves S8, or by the next one, and a read returns the bit set only if some row clipped
+after the previous read was issued. A calibration loop that runs a batch and then reads STATUS
+twice, once after the drain is quiet, sees every clip of the batch in one of the two reads. A STATUS
+read that an APB reset cuts short can lose a pending clip, so such a loop should not reset the APB
+domain during a read. Releases 1.0 to 1.3 read bit 2 as zero, so software that reads ID first can
+use the bit only where ID says 0x4452_5102.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the ports or in their timing budgets.
+
+=============================  ====================================================================
+Item                           Release 1.4 against release 1.3
+=============================  ====================================================================
+Ports, pin order, outline      unchanged. The sign-off's frozen check holds the outline, the pins
+                               and the pin order, the base layers, the clock tree and the M8 and
+                               M9 wires to release 1.3's final layout, and the view read-back holds
+                               ``drq.lef`` to release 1.3's size and pins.
+Supply straps                  unchanged
+Constraints                    unchanged
+Cells                          the same 50,378 cells, fill included, in the same places, with 0
+                               added, moved, removed or resized. The fix uses 48 spare gates and 9
+                               spare flops of 9 groups.
+Masks                          M1 to M7 and V1 to V6 change over the block, in 110 nets; the base
+                               layers, M8, M9 and their vias stay
+Netlist, timing models,        new (section Views of this release below)
+parasitics
+Scan chains                    unchanged: the same flops in the same order, and a used flop keeps
+                               its place, so a test program for release 1.3 fits
+Latency and throughput         unchanged: nine cycles and one row per cycle
+Views                          the same files. ``drq_spares.csv`` gains the column ``used``
+=============================  ====================================================================
+
+The spare list of release 1.4's views, ``drq_spares.csv``, is release 1.3's with one more column,
+``used``: for each cell that the fix connects, the net on its output, or on D for a flop, and empty
+for the rest. Its rows are named like the connection list's, ``eco/clip_connections.txt``, which
+gives for every used cell and pin the net of release 1.3's netlist that it taps or the new net that
+the fix makes, with what each tapped net carries. A later fix takes its cells from the rows whose
+``used`` is empty: 39 groups are still complete, and every point of the standard-cell area is
+within 25 um of one (worst 22.15 um, at (290.99, 62.51) um).
+
+Timing, power and IR
+~~~~~~~~~~~~~~~~~~~~
+
+Slack at sign-off, in ps (release 1.3 in brackets):
+
+=======  ===============  ===============  ===============  ===============
+Corner   func setup       func hold        shift setup      shift hold
+=======  ===============  ===============  ===============  ===============
+SS       +38.4 (+38.4)    +36.2 (+36.2)    +722.6 (+763.3)  +36.2 (+36.2)
+TT       +176.0 (+176.7)  +20.6 (+20.8)    +791.1 (+818.4)  +20.6 (+20.8)
+FF       +240.2 (+241.2)  +12.3 (+12.3)    +827.5 (+847.7)  +12.3 (+12.3)
+=======  ===============  ===============  ===============  ===============
+
+The new logic has a cycle for each half. The lane decisions reach their registers with +88.5 ps or
+more at SS, the chain from lane 7 to the flag with +335.9 ps, and the new hold paths hold by +31.8
+ps or more at FF. The worst setup of ``shift`` is the read path of ID bit 1 through the fix's two
+gates, an ``apb_clk`` path of 10 ns. The port registers' clock arrivals and the port budgets are
+release 1.3's, and the views read back against the block within the same bounds, each port group
+within 1.5 ps of release 1.3's figures.
+
+At the workload the block draws 90.93 mW, 0.01 mW more than release 1.3, and the static drop is
+2.23% on ``VDD`` (15.6 mV) and 2.05% on ``VSS`` (14.3 mV), as in release 1.3, against 3%.
+
 Outline
 -------
 
@@ -483,8 +590,9 @@ Views
 ``make views`` builds every hand-off view of release 1.0 from its final routed database into
 ``build/views``, ``make eco-views`` those of release 1.1 from the ECO's database into
 ``build/eco/views``, ``make grade`` those of release 1.2 into ``build/1200/views`` and
-``make spare`` those of release 1.3 into ``build/spare/views``. The table below and the read-back
-in this section are release 1.1's. Those of releases 1.2 and 1.3 are in their own sections.
+``make spare`` those of release 1.3 into ``build/spare/views`` and ``make metal`` those of release
+1.4 into ``build/metal/views``. The table below and the read-back in this section are release
+1.1's. Those of releases 1.2 to 1.4 are in their own sections.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +666,7 @@ M9, and a label on its layer for every pin in the GDS.
 Open items
 ----------
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off with the items below open or resting on estimates.
+Releases 1.0 to 1.4 are signed off with the items below open or resting on estimates.
 
 - The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
   carry a derate of 10%, their power is their Liberty models' power plus the specification's
@@ -569,7 +677,7 @@ Releases 1.0, 1.1, 1.2 and 1.3 are signed off with the items below open or resti
   no LVS deck, so the sign-off traces the metal to the cells' pins and extracts no devices.
 - The RTL check leaves 600 of 32,016 compare points in the requantizer's multiplier to 20,000
   random cycles instead of a proof (600 of 31,872 in release 1.0).
-- Two control mutants survive in releases 1.0 to 1.3, and both are equivalent at the ports. One
+- Two control mutants survive in releases 1.0 to 1.4, and both are equivalent at the ports. One
   loads the active parameter set (zero point, scale, shift and, from release 1.1 on, the relu flag)
   on every cycle instead of on the group switch, which gives the same values because the next set
   is loaded exactly one cycle before every switch. The other loads the parameter word register on
@@ -604,16 +712,22 @@ Releases 1.0, 1.1, 1.2 and 1.3 are signed off with the items below open or resti
 - The patch derivation of release 1.1 matches logic by random simulation, which the equivalence
   proof of the ECO netlist then confirms. It refuses a change whose new logic reaches a port, a
   macro or a clock gate.
-- One practice metal-only fix has been made on release 1.3's layout: two spare inverters of group
-  g28 in front of a lane 5 requantizer register, which keep the logic. The router rewired only its
-  four nets, on M1 to M4 and V1 to V3, no cell moved, and its sign-off passed (runs/ record *Release
-  1.3: a practice metal-only fix*). A fix that changes the logic, uses a spare flop or needs the
-  other wires held as special nets is untried, and so are the recipe for an ungated ``core_clk``
-  flop in the south half and the count of free tracks around a group on the routed layout (design
-  review, R1, R5, R6, R10).
+- Release 1.4 is the first fix that changes the logic. It uses north-row spare flops only, so the
+  recipe for an ungated ``core_clk`` flop in the south half is still untried (design review, R1),
+  and the free tracks were measured around the nine groups that it uses and not around the others
+  (R10, in part).
+- Release 1.4's equivalence proofs read a copy of the final netlist in which only the nine used
+  spare flops carry their registers' names, because the project's equivalence checker pairs
+  registers by name and gave no answer with the spare names. The sign-off's own equiv check paired
+  them on the netlist as it is.
+- Release 1.4's bench fails on an unknown STATUS bit 2 even where a row with an unknown sum after a
+  core reset could explain it (design review, F6). No run showed one.
+- The tap check of release 1.4's connection list reads release 1.3's stitched placement in CI, where
+  nine of its 70 tapped nets, named by the later repairs, do not exist yet. The final netlist's check
+  in ``make signoff`` covers all 70.
 - In release 1.3's global route, the incremental router reported an overflow of 22 tracks after
-  the hold repair, before its rerouting passes, and printed no figure after them. Detailed routing
-  ended with no violation and the sign-off's routing check passed, but that overflow was not read.
+  the hold repair, before its rerouting passes. The flow now prints what is left after those passes,
+  0 gcell edges in every release (runs/ record *Release 1.4*).
 - The spare check's distance rule bites only when a group at the edge of the grid goes missing,
   as in its bad case, which takes away g47 at the north-east corner. A group missing inside the
   grid leaves its place about one grid pitch (20 um) from its neighbours, within 25 um. The
