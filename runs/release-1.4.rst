@@ -259,7 +259,9 @@ CI
 
 CI passed on a clean clone of 894f5d1 in 818 s (13 min 38 s), beside ``make signoff`` of the release
 run on the same 15 cores. Release 1.4's part (its lock, design and bench checks, the tap check on
-release 1.3's stitched placement and its bad case) took 77 s in the work area.
+release 1.3's stitched placement and its bad case) took 77 s in the work area. A clean clone of
+5da9e1d, whose later commits change documents and run records only, passed ``.ci/run`` in 586 s
+(9 min 46 s) with nothing else running on the machine.
 
 Not done
 --------
