@@ -8,61 +8,14 @@ equal a given function of those registers, or checks that a named net does.
 """
 
 import argparse
-import gzip
-import itertools
 import re
 import sys
 
 import numpy as np
 
+from netlist_patch import compile_function, read_liberty
+
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
-
-
-# Liberty: output pin functions of the combinational cells, direction of every pin
-def read_liberty(paths):
-    cells = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            text = handle.read()
-        for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text):
-            name = FLAVOUR.sub("", match.group(1))
-            start = match.end()
-            depth = 0
-            index = text.index("{", start)
-            end = index
-            for end in range(index, len(text)):
-                if text[end] == "{":
-                    depth += 1
-                elif text[end] == "}":
-                    depth -= 1
-                    if depth == 0:
-                        break
-            body = text[index:end]
-            pins = {}
-            for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
-                pin_start = pin.end()
-                pin_body = body[pin_start:pin_start + 4000]
-                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
-                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body.split("timing")[0])
-                pins[pin.group(1)] = (direction.group(1) if direction else "input",
-                                      function.group(1) if function else None)
-            if name not in cells:
-                cells[name] = pins
-    return cells
-
-
-def to_python(function):
-    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[()!*+^&|']", function)
-    out = []
-    for token in tokens:
-        if out and (out[-1] == ")" or re.match(r"\w", out[-1])) and (token in ("(", "!") or re.match(r"\w", token)):
-            out.append("&")
-        if token == "'":
-            out[-1] = f"(~{out[-1]})"
-            continue
-        out.append({"!": "~", "*": "&", "+": "|"}.get(token, token))
-    return " ".join(out)
 
 
 # Verilog: instances with their pin connections
@@ -91,27 +44,37 @@ def read_netlist(path):
 
 class Netlist:
     def __init__(self, netlist, liberty):
-        self.cells = read_liberty(liberty)
+        self.cells = {FLAVOUR.sub("", name): cell for name, cell in read_liberty(liberty).items()}
         self.instances = read_netlist(netlist)
+        self.compiled = {}
         self.driver = {}
         self.loads = {}
         for name, (master, connections) in self.instances.items():
-            pins = self.cells.get(FLAVOUR.sub("", master), {})
+            cell = self.cell(name)
             for pin, net in connections.items():
-                direction = pins.get(pin, ("input", None))[0]
-                if direction == "output":
+                if cell is not None and cell.is_output(pin):
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
 
+    def cell(self, name):
+        return self.cells.get(FLAVOUR.sub("", self.instances[name][0]))
+
     def function(self, name, pin):
-        master = FLAVOUR.sub("", self.instances[name][0])
-        return self.cells.get(master, {}).get(pin, (None, None))[1]
+        cell = self.cell(name)
+        return cell.outputs.get(pin) if cell is not None else None
 
     def inputs(self, name):
-        master, connections = self.instances[name]
-        pins = self.cells.get(FLAVOUR.sub("", master), {})
-        return {pin: net for pin, net in connections.items() if pins.get(pin, ("input",))[0] == "input"}
+        cell = self.cell(name)
+        connections = self.instances[name][1]
+        return {pin: net for pin, net in connections.items() if cell is None or not cell.is_output(pin)}
+
+    def value(self, name, pin, scope):
+        """The output's value from its cell's function over the input values in scope."""
+        key = (FLAVOUR.sub("", self.instances[name][0]), pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile_function(self.function(name, pin))
+        return self.compiled[key](scope)
 
     def is_source(self, net):
         """A register, macro, tie or port output, which the cone stops at."""
@@ -156,16 +119,6 @@ class Netlist:
                 stack.append((input_net, False))
         return order, sources
 
-    def evaluate(self, order, values):
-        """Values of the cone's nets, from those of its sources."""
-        for net in order:
-            name, pin = self.driver[net]
-            connections = self.instances[name][1]
-            expression = to_python(self.function(name, pin))
-            scope = {p: values[n] for p, n in connections.items() if n in values}
-            values[net] = eval(expression, {"__builtins__": {}}, scope)
-        return values
-
 
 def source_values(netlist, sources, registers):
     """Bit patterns of the source nets for given values of the registers by name."""
@@ -209,18 +162,25 @@ def lane_patterns(lane):
     return registers, targets
 
 
-def search(netlist, roots, registers, targets, positions):
+def cone_values(netlist, roots, registers):
+    """Values of every net in front of the roots, in evaluation order, with None for a net that reads
+    a source other than the given registers."""
     order, sources = netlist.cone(roots)
     values = source_values(netlist, sources, registers)
-    found = []
     for net in order:
         name, pin = netlist.driver[net]
-        connections = netlist.instances[name][1]
         scope = {input_pin: values.get(input_net) for input_pin, input_net in netlist.inputs(name).items()}
-        if any(value is None for value in scope.values()):
-            values[net] = None
+        values[net] = None if any(value is None for value in scope.values()) else netlist.value(name, pin, scope)
+    return order, values
+
+
+def search(netlist, roots, registers, targets, positions):
+    order, values = cone_values(netlist, roots, registers)
+    found = []
+    for net in order:
+        if values[net] is None:
             continue
-        values[net] = eval(to_python(netlist.function(name, pin)), {"__builtins__": {}}, scope)
+        name = netlist.driver[net][0]
         for target, pattern in targets.items():
             for inverted, candidate in ((False, pattern), (True, ~pattern)):
                 if np.array_equal(values[net], candidate):
@@ -248,15 +208,7 @@ def exhaustive(names):
 
 def net_values(netlist, net, registers):
     """The net's value for each pattern of the registers, or None where it reads another source."""
-    order, sources = netlist.cone([net])
-    values = source_values(netlist, sources, registers)
-    if any(values.get(source) is None for source in sources):
-        return None
-    for name in order:
-        driver, pin = netlist.driver[name]
-        scope = {p: values[n] for p, n in netlist.inputs(driver).items()}
-        values[name] = eval(to_python(netlist.function(driver, pin)), {"__builtins__": {}}, scope)
-    return values[net]
+    return cone_values(netlist, [net], registers)[1].get(net)
 
 
 def reset_patterns(synchronizer, port):
