@@ -105,11 +105,9 @@ spare_fault_connected_message = '^FAIL: input A of spare_g22_nand1 is on .*, not
 
 metal-check-spares-bad: $(METAL_SPARE_FAULT_TARGETS)
 
-spare_fault_case = $(CASES_DIR)/$(if $(filter $(1),$(METAL_USED_FAULTS)),spare_used_faults.py,spare_faults.py)
-
 $(METAL_SPARE_FAULT_TARGETS): metal-check-spares-bad-%: metal-check-inputs
 	@mkdir -p $(METAL_BAD_DIR)/spares
-	$(PYTHON_EXE) $(call spare_fault_case,$*) $(METAL_FINAL).def $(METAL_BAD_DIR)/spares/$*.def $* $(spare_fault_$*)
+	$(PYTHON_EXE) $(CASES_DIR)/spare_faults.py $(METAL_FINAL).def $(METAL_BAD_DIR)/spares/$*.def $* $(spare_fault_$*)
 	! CHECK_DEF=$(METAL_BAD_DIR)/spares/$*.def $(check_used_spares) > $(METAL_BAD_DIR)/spares/$*.log 2>&1
 	@grep '^FAIL' $(METAL_BAD_DIR)/spares/$*.log
 	$(call expect_failure,$(METAL_BAD_DIR)/spares/$*.log,$(spare_fault_$*_message),Spare check with the list ($*))

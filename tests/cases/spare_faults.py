@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Copy of a layout DEF with one fault in its spare cells, for the spare check's failing cases."""
+"""Copy of a layout DEF with one fault in its spare cells, for the spare check's failing cases, with
+or without a fix's connection list."""
 import re
 import sys
 
 MOVE_UM = 40
+OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 
 
 def section(text, name):
@@ -81,18 +83,57 @@ def missing(text, cell):
     return pin_pattern(cell).sub("", text)
 
 
-def loaded(text, output):
-    """The gate output (CELL/PIN) is joined to the first net of the design with two or more pins."""
-    gate, pin = output.split("/")
-    if net_of(text, gate, pin):
-        sys.exit(f"{source}: {output} is already connected")
+def signal_net(text):
+    """Start and end of the first net with two or more pins and no spare cell or port on it."""
     first, last = section(text, "NETS")
     for match in re.finditer(r"^\s*- \S+", text[first:last], re.M):
         span = statement(text, first + match.start() + 1)
         items = connections(text[span[0]:span[1]])
         if len(items) >= 2 and not any("spare" in item or "( PIN " in item for item in items):
-            return edit_nets(text, {span: ([], [f"( {gate} {pin} )"])})
+            return span
     sys.exit(f"{source}: no net with loads")
+
+
+def loaded(text, output):
+    """The gate output (CELL/PIN) is joined to the first net of the design with two or more pins."""
+    gate, pin = output.split("/")
+    if net_of(text, gate, pin):
+        sys.exit(f"{source}: {output} is already connected")
+    return edit_nets(text, {signal_net(text): ([], [f"( {gate} {pin} )"])})
+
+
+def tied(text, cell):
+    """A cell that the fix uses leaves all its nets, and its inputs go back onto the group's tie net."""
+    group = re.match(r"(\w+_g\d+)_\w+$", cell)
+    if not group:
+        sys.exit(f"{cell} is not a spare cell")
+    tie = f"{group.group(1)}_tielo"
+    first, last = section(text, "NETS")
+    tie_match = re.compile(r"^\s*- " + re.escape(tie) + r" ", re.M).search(text, first, last)
+    if tie_match is None:
+        sys.exit(f"{source}: no tie net {tie}")
+    tie_net = statement(text, tie_match.end())
+    edits = {}
+    for match in re.finditer(r"\( " + re.escape(cell) + r" (\S+) \)", text[first:last]):
+        span = statement(text, first + match.start())
+        if span == tie_net:
+            continue
+        edits.setdefault(span, ([], []))[0].append(match.group(0))
+        if match.group(1) not in OUTPUTS:
+            edits.setdefault(tie_net, ([], []))[1].append(match.group(0))
+    if not edits:
+        sys.exit(f"{source}: {cell} is on no net but its tie net")
+    return edit_nets(text, edits)
+
+
+def connected(text, target):
+    """An unlisted spare input (CELL/PIN) leaves its tie net for the first signal net with loads."""
+    cell, pin = target.split("/")
+    old = net_of(text, cell, pin)
+    if old is None:
+        sys.exit(f"{source}: {target} is on no net")
+    item = f"( {cell} {pin} )"
+    return edit_nets(text, {old: ([item], []), signal_net(text): ([], [item])})
 
 
 def unchained(text, flop):
@@ -158,7 +199,8 @@ def moved(text, group):
     return text
 
 
-CASES = {"missing": missing, "loaded": loaded, "unchained": unchained, "data": data, "clock": clock, "moved": moved}
+CASES = {"missing": missing, "loaded": loaded, "unchained": unchained, "data": data, "clock": clock, "moved": moved,
+         "tied": tied, "connected": connected}
 
 source, target, case, name = sys.argv[1:5]
 with open(source) as file:
