@@ -263,6 +263,16 @@ release 1.3's stitched placement and its bad case) took 77 s in the work area. A
 5da9e1d, whose later commits change documents and run records only, passed ``.ci/run`` in 586 s
 (9 min 46 s) with nothing else running on the machine.
 
+Later commits
+-------------
+
+Commits 8926b0c and 49c71b0 make the tap check use the Liberty reader and function compiler of
+release 1.1's patch tool instead of a copy, and fold release 1.4's two spare-check bad cases into
+release 1.3's generator. Neither touches a layout, a configuration or a sign-off input. The tap
+check's output on release 1.3's final netlist and the two bad DEFs came out the same byte for byte
+as before, and ``make metal-ci``, ``make metal-check-spares-bad`` and release 1.3's spare bad cases
+passed on them in the work area. The release run was not repeated for them.
+
 Not done
 --------
 
