@@ -93,5 +93,5 @@ plusargs = ["+test=skid", "+test=stalls"]
 workload = "test=workload"
 
 # Spare gates with constant outputs, by instance name: those of release 1.3 (see signoff/drq_spare.toml)
-# less the 50 gates and 9 flops that the fix uses, which eco/clip_connections.txt lists. The list stands
+# less the 48 gates and 9 flops that the fix uses, which eco/clip_connections.txt lists. The list stands
 # as a comment for the reason given there.
