@@ -34,7 +34,7 @@ export DESIGN_TOP
 .PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci ci-checks-bad signoff \
 	readme-picture tool-versions FORCE
 ifeq ($(GRADE),)
-all: gds picture views eco-gds eco-views grade spare metal
+all: gds picture views eco-gds eco-views grade spare metal power
 else
 all: gds picture views design
 endif
@@ -198,11 +198,17 @@ readme-picture: spare
 include scripts/views.mk
 ifeq ($(GRADE),)
 include eco/eco.mk
+include scripts/power_enables.mk
 endif
 ifneq ($(SPARE_STAGE),)
 include scripts/spares.mk
+ifeq ($(GRADE),spare)
 include flow/metal_fix.mk
 include eco/metal.mk
+endif
+ifeq ($(GRADE),power)
+include eco/power.mk
+endif
 own-checks: check-spares
 own-checks-bad: check-spares-bad
 views: $(SPARE_LIST)
@@ -381,6 +387,21 @@ metal-ci: $(SPARE_START)
 # Target NAME of release 1.4, such as metal-signoff or metal-check-views
 metal-%: spare
 	$(SPARE_MAKE) metal-$*
+
+# Release 1.5
+# Release 1.4's function with clock gates, laid out anew. Its sources are release 1.4's patched copy
+# with one more patch, and its west pins come from release 1.0's floorplan.
+.PHONY: power
+
+POWER_MAKE = $(MAKE) GRADE=power
+POWER_START = spare-metal-src $(FLOW_DIR)/floorplan.odb
+
+power: $(POWER_START)
+	$(POWER_MAKE) all
+
+# Target NAME of release 1.5, such as power-signoff or power-ci
+power-%: $(POWER_START)
+	$(POWER_MAKE) $*
 else
 .PHONY: design
 
