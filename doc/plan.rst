@@ -1252,6 +1252,119 @@ File                          Contents
 ``drq_param_ram.sv``          parameter macro wrapper (``fakeram7_64x256``)
 ============================  ======================================================================
 
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5 carries release 1.4's function bit for bit and lays it out anew at 937.5 ps in release
+1.0's outline, with release 1.0's pins, pin order and M9 straps and release 1.3's spare scheme, so it
+drops in where release 1.4 stood. Its goal is the block's own power at the workload, which is the
+clock network, the registers and the combinational logic with the macros apart, at most 20.8 mW
+(release 1.4: 24.51 mW). The sign-off level is ``drq_power``, whose locked limits are release 1.3's
+plus that goal (``logic_power_mw``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The run record "Release 1.5: power recovery" splits release 1.4's signed-off power by register group,
+with each group's clock-pin power apart. A register on ``core_clk`` pays about 1.25 uW at its clock
+pin whether it loads or not, and registers that load seldom pay almost nothing else. The candidates
+and their clock-pin power are the transposer blocks (2,048 registers, 2.55 mW), the requantizer
+parameter sets (992, 1.25 mW), the transposer read registers (512, 0.64 mW), the parameter word
+beside the macro, the pair gather registers and the responder's command copy (about 256 each, 0.32
+to 0.34 mW each), and a few small groups on the writeback and read-back side. The APB domain's
+registers run at a tenth of the core's rate and draw 0.04 mW together, less than their gates would
+cost, so they stay ungated. Leakage of the standard cells is 0.06 mW at TT, so threshold voltage
+swaps change the goal very little.
+
+Clock gates
+~~~~~~~~~~~
+
+The patch ``eco/clip.patch`` is followed by ``eco/power.patch``, applied by make to a copy of the
+sources under ``build/power/src``. Every gate is an instance of the existing wrapper
+``drq_clock_gate`` on ``core_clk``, with its test enable on ``scan_en`` so that every gate is open in
+scan shift. Each enable is the decode that already selects its registers' load. Where a gate carries
+a register's whole load enable, the load multiplexer goes, and where one gate serves registers with
+different loads (the row slots of a block, the registers of a parameter set), each register keeps its
+own select behind the gate. We keep the selects there because dropping them for every slot would take
+1.55 points of utilization and leave the block below the 52% that the floorplan check allows. At the
+workload's rates a block's gate stays shut almost as often as a slot's would.
+
+=====================================  ==============================  =====  ========  ==============================================
+Gate (instance under the lane, pair    Registers                       Gates  Flops     Enable
+or unit)
+=====================================  ==============================  =====  ========  ==============================================
+``u_buffer.g_block[b].u_gate``         block ``b`` of a lane           32     2,048     ``write_enable && write_block == b``
+``u_buffer.u_read_gate``               ``read_data``                   8      512       ``advance && issue_valid && issue_beat == LANE``
+``u_requantize.u_next_gate``           ``next_bias``, ``next_fields``  8      496       ``load_bias || load_fields``
+``u_requantize.u_active_gate``         ``active_*`` (bias, scale,      8      496       ``s2_switch || s3_switch``
+                                       shift, zero, relu)
+``u_pair.u_gather_gate``               ``gather``                      4      256       ``advance && r1_valid && r1_beat[2:1] == PAIR``
+``u_param_port.g_word[w].u_gate``      word ``w`` of ``param_word``    8      256       ``bias_read || field_read || apb_read``
+``u_responder.g_copy[w].u_gate``       word ``w`` of ``cmd_wdata``,    8      267       ``start``
+                                       with ``cmd_addr`` and
+                                       ``cmd_write`` on word 0
+``u_responder.u_answer_gate``          ``ack_rdata``                   1      32        ``start || (waiting && cmd_done)``
+``u_command.u_answer_gate``            ``cmd_rdata``                   1      32        ``(cmd_valid && !param_access) || request_done``
+``u_writeback.u_skid_gate``            ``skid_data``, ``skid_last``    1      65        ``!output_free && push``
+``u_writeback.u_count_gate``           ``blocks_sent``                 1      32        ``(wb_valid && wb_ready && wb_last) || !rst_n``
+=====================================  ==============================  =====  ========  ==============================================
+
+The block count is the only gated register with a synchronous reset, and its gate also opens while
+``rst_n`` is low, so the reset still reaches it. ``byte_s9`` and the lanes' clip registers load every
+cycle and stay on the free-running clock, and the ID stays 0x4452_5102. No gate serves registers
+spread along the strip: the lane and pair gates sit in their bands, and the parameter word and
+command copy gates beside the parameter macro. The 80 gates serve 4,492 registers whose clock pins
+drew 5.63 mW in release 1.4.
+
+Gating must change no register's value on any cycle. For every enable, a checker bound into release
+1.4's RTL (``tests/bench/drq_gate_enables.sv``, ``make power-enables``) asserts on every edge of every
+bench run that a register whose enable was low keeps its value, with four-state identity. That shows
+on RTL without the gates that an enable misses no load and no reset. A copy whose next parameter
+set enable lacks ``load_fields`` must fail it (``make power-enables-bad``). The patched RTL then runs
+the locked bench and the extra benches, and the final netlist is proved equal to it with ``scan_en``
+at 0.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate clocks its registers late by its own delay unless the tree allows for it. That would cost
+hold where ungated ``byte_s9`` writes the transposer blocks and where scan links enter a gated
+group, and setup where a gated read register or parameter set launches into the writeback side or
+the S3 and S4 stages. The tree builder therefore counts each gate and the net below it as part of
+the path to the registers, and hangs the gate where a leaf buffer would stand, earlier on its band's
+branch, so that its registers see the clock with their ungated neighbours. The gate's delay falls on
+the clock-gating check at its enable instead, which has most of a cycle. The run record gives the
+mean clock arrival at gated and ungated registers at SS and FF (they must agree within the tree's
+skew), the clock-gating checks by gate, and the tree's buffer count. Scan chains are ordered by clock
+leaf, so a gate's registers follow each other in their chain and no scan link crosses a gate's delay
+except where a chain passes from one leaf to the next.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis and the repairs use LVT cells. After routing, cells whose every path keeps slack to spare
+at SS in both modes are swapped to their RVT twins, which have the same footprint and pins. No swap
+may leave a path below +60 ps at SS, above release 1.1's worst of +56.8 ps, so that a later metal fix
+can still load a net whose cells it cannot swap back. The clock network, the gates, the hold cells,
+the port buffers and the spare cells are not swapped. A swap only slows cells, so it cannot worsen
+hold, and FF setup is read again after it. SLVT stays at 0%.
+
+Hold
+~~~~
+
+Hold repair keeps release 1.3's margins of 12 ps, so hold at FF stays at or above release 1.3's
++9.2 ps, because a metal fix has only one delay cell a group. The hold cells are counted by cause
+(scan links between and within leaves, spare-flop links, ports, macro inputs, gated registers and
+other registers) in the run record, against release 1.0's 1,728 and release 1.3's 2,568. Macro
+inputs take most of them, because the macros ask for about 50 ps of hold at every corner.
+
+Utilization
+~~~~~~~~~~~
+
+The patched synthesis gives 9,984.6 um2 with the macros against release 1.4's 10,165.0 um2, so with
+the 84 um2 that the floorplan adds and the 48 spare groups the block starts at about 52.8%, inside
+the 53 +/- 1% that the own check holds.
+
 Verification
 ------------
 

@@ -23,10 +23,14 @@ $(GRADE_SOURCES)/design.json: $(BUILD)/src.hash
 $(SYNTH_DIR)/inputs.hash: $(GRADE_SOURCES)/design.json
 
 # Clock gates, clock tree, hold cells and threshold voltages of a layout stage, such as
-# make power-gates-global_route
-power-gates-%: $(FLOW_DIR)/%.odb flow/power_report.tcl
-	FLOW_STAGE=power_gates_$* FLOW_INPUT=$< FLOW_DIR=$(FLOW_DIR) POWER_REPORT=$(FLOW_DIR)/reports/power_gates_$*.rpt \
-	$(run_stage) flow/power_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/power_gates_$*.log; test $${PIPESTATUS[0]} -eq 0
+# make power-gates-global_route. GATES_FLOW_DIR reads another release's stage, such as build/spare/flow.
+GATES_FLOW_DIR ?= $(FLOW_DIR)
+
+power-gates-%: flow/power_report.tcl
+	test -f $(GATES_FLOW_DIR)/$*.odb
+	FLOW_STAGE=power_gates_$* FLOW_INPUT=$(GATES_FLOW_DIR)/$*.odb FLOW_DIR=$(GATES_FLOW_DIR) \
+	POWER_REPORT=$(GATES_FLOW_DIR)/reports/power_gates_$*.rpt \
+	$(run_stage) flow/power_report.tcl 2>&1 | tee $(GATES_FLOW_DIR)/logs/power_gates_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # Power by unit and register group of a sign-off run folder (POWER_RUN), with each register group's
 # clock-pin power apart. Release 1.4's sign-off run is the baseline.
