@@ -64,7 +64,7 @@ endif
 
 # Layout stages
 STAGES = floorplan tapcell pdn $(SPARE_STAGE) scan_swap global_place scan_stitch resize detail_place \
-	cts global_route detail_route eco finish
+	cts global_route detail_route eco $(VT_STAGE) finish
 STAGE_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl $(wildcard $(dir $(SDC_FILE))*.sdc)
 
 floorplan_input = $(SYNTH_NETLIST)
@@ -80,9 +80,12 @@ cts_input = $(FLOW_DIR)/detail_place.odb
 global_route_input = $(FLOW_DIR)/cts.odb
 detail_route_input = $(FLOW_DIR)/global_route.odb
 eco_input = $(FLOW_DIR)/detail_route.odb
-finish_input = $(FLOW_DIR)/eco.odb
+finish_input = $(FLOW_DIR)/$(lastword eco $(VT_STAGE)).odb
 ifneq ($(SPARE_STAGE),)
 $(SPARE_STAGE)_input = $(FLOW_DIR)/pdn.odb
+endif
+ifneq ($(VT_STAGE),)
+$(VT_STAGE)_input = $(FLOW_DIR)/eco.odb
 endif
 
 define stage_rules
@@ -301,7 +304,9 @@ ci-checks-bad:
 # stitched placement, then the same for release 1.2 with its lock, design and bench checks and for
 # release 1.3 with its lock and design checks and its spare check. The last two run side by side,
 # since each is a run of its own from release 1.0's floorplan. Release 1.4 follows with its lock,
-# design and bench checks and its connection list's taps on release 1.3's stitched placement.
+# design and bench checks and its connection list's taps on release 1.3's stitched placement. Release
+# 1.5's gate enables are held against release 1.4's RTL, then its lock, design and bench checks, its
+# flow through placement with the floorplan and spare checks and its early sign-off run follow.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
 ifeq ($(GRADE),)
@@ -313,11 +318,13 @@ endif
 ifeq ($(GRADE),)
 	$(MAKE) -j2 --output-sync=recurse grade-ci spare-ci
 	$(MAKE) metal-ci
+	$(MAKE) power-enables power-enables-bad
+	$(MAKE) power-ci
 endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
 # does not make, for release 1.0, the ECO of release 1.1, the grade of release 1.2, release 1.3 and
-# its metal fix, release 1.4, in turn
+# its metal fix, release 1.4 and release 1.5, in turn
 signoff: all
 	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(LEVEL)
 	$(MAKE) final-checks
@@ -326,6 +333,7 @@ ifeq ($(GRADE),)
 	$(MAKE) grade-signoff
 	$(MAKE) spare-signoff
 	$(MAKE) metal-signoff
+	$(MAKE) power-signoff
 else
 	$(MAKE) equiv EQUIV_STAGE=finish
 endif

@@ -91,8 +91,39 @@ foreach scene {func_slow func_fast} {
         append line [format " %s %d registers %.1f %.1f %.1f;" $name $count $mean $early $late]
         lappend means $mean
     }
-    append line [format " new gates minus ungated %+.1f" [expr {[lindex $means 1] - [lindex $means 0]}]]
+    if {[llength $new_gates]} {
+        append line [format " new gates minus ungated %+.1f" [expr {[lindex $means 1] - [lindex $means 0]}]]
+    }
     say $line
+}
+
+# Each gate's registers against the ungated mean, at both corners
+set ungated_mean [dict create]
+foreach scene {func_slow func_fast} {
+    dict set ungated_mean $scene [lindex [arrival_summary $ungated $scene] 1]
+}
+set offsets {}
+dict for {gate pins} $gated {
+    if {[regexp {u_(accumulate|requantize)_gate} $gate]} continue
+    set line [list $gate [llength $pins]]
+    foreach scene {func_slow func_fast} {
+        lassign [arrival_summary $pins $scene] count mean early late
+        lappend line [expr {$early - [dict get $ungated_mean $scene]}] [expr {$late - [dict get $ungated_mean $scene]}]
+    }
+    lappend offsets $line
+}
+if {[llength $offsets]} {
+    set earliest [lindex [lsort -real -index 2 $offsets] 0]
+    set latest [lindex [lsort -real -decreasing -index 3 $offsets] 0]
+    say [format "new gates' registers against the ungated mean at SS: earliest %+.1f ps (%s), latest %+.1f ps (%s)" \
+        [lindex $earliest 2] [lindex $earliest 0] [lindex $latest 3] [lindex $latest 0]]
+    set earliest [lindex [lsort -real -index 4 $offsets] 0]
+    set latest [lindex [lsort -real -decreasing -index 5 $offsets] 0]
+    say [format "new gates' registers against the ungated mean at FF: earliest %+.1f ps (%s), latest %+.1f ps (%s)" \
+        [lindex $earliest 4] [lindex $earliest 0] [lindex $latest 5] [lindex $latest 0]]
+    foreach line $offsets {
+        puts $report [format "  gate %-60s registers %4d SS %+7.1f %+7.1f FF %+7.1f %+7.1f" {*}$line]
+    }
 }
 
 # Clock-gating checks at each gate's enable, worst first
