@@ -90,6 +90,14 @@ top = "drq_blocks_tb"
 files = ["build/power/src/tb/drq_model.sv", "build/power/src/tests/bench/drq_blocks_tb.sv"]
 plusargs = ["+test=skid", "+test=stalls"]
 
+# Group switches around the parameter-set gates, back to back, after resets and after rewrites of a
+# held group's field word. The two mutants that survive in the gates' logic are equivalent (design
+# review, section Release 1.5), and this bench exercises the cases that would tell them apart.
+[[extra_bench]]
+top = "drq_power_cases_tb"
+files = ["build/power/src/tb/drq_model.sv", "build/power/src/tests/bench/drq_power_cases_tb.sv"]
+plusargs = ["+test=fields"]
+
 [power]
 workload = "test=workload"
 
