@@ -7,9 +7,9 @@ POWER_BASE = build/metal/src
 POWER_PATCH = eco/power.patch
 POWER_COPIED_FILES = $(shell find $(POWER_BASE) -type f 2>/dev/null | sort)
 
-.PHONY: power-src
+.PHONY: src
 
-power-src: $(BUILD)/design.json
+src: $(BUILD)/design.json
 
 $(BUILD)/src.hash: $(POWER_BASE)/design.json FORCE
 	$(call update_hash,$@,$(POWER_PATCH) $(POWER_COPIED_FILES),)
@@ -26,7 +26,7 @@ $(SYNTH_DIR)/inputs.hash: $(GRADE_SOURCES)/design.json
 # make power-gates-global_route. GATES_FLOW_DIR reads another release's stage, such as build/spare/flow.
 GATES_FLOW_DIR ?= $(FLOW_DIR)
 
-power-gates-%: flow/power_report.tcl
+gates-%: flow/power_report.tcl
 	test -f $(GATES_FLOW_DIR)/$*.odb
 	FLOW_STAGE=power_gates_$* FLOW_INPUT=$(GATES_FLOW_DIR)/$*.odb FLOW_DIR=$(GATES_FLOW_DIR) \
 	POWER_REPORT=$(GATES_FLOW_DIR)/reports/power_gates_$*.rpt \
@@ -36,9 +36,9 @@ power-gates-%: flow/power_report.tcl
 # clock-pin power apart. Release 1.4's sign-off run is the baseline.
 POWER_RUN ?= build/metal/signoff/drq_metal
 
-.PHONY: power-groups
+.PHONY: groups
 
-power-groups: scripts/power_pins.tcl scripts/power_groups.py
+groups: scripts/power_pins.tcl scripts/power_groups.py
 	test -f $(POWER_RUN)/power/instances.tsv -a -f $(POWER_RUN)/power/clocks.log
 	POWER_RUN=$(POWER_RUN) POWER_PINS_TSV=$(POWER_RUN)/power/pins.tsv \
 		$(openroad_check) scripts/power_pins.tcl > $(POWER_RUN)/power/pins.log 2>&1 \

@@ -14,7 +14,7 @@ import sys
 # Register groups, first match wins. The names of release 1.5's gated registers are listed beside
 # release 1.4's, so that one table serves both.
 REGISTER_GROUPS = [
-    ("transposer slots", r"u_buffer\.(block_bytes|g_slot)"),
+    ("transposer blocks", r"u_buffer\.(block_bytes|g_block)"),
     ("transposer read registers", r"u_buffer\.read_data"),
     ("transposer input byte (byte_s9)", r"u_buffer\.byte_s9"),
     ("requantizer parameter sets", r"u_requantize\.(next_bias|next_fields|active_)"),

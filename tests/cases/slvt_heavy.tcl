@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# Copy of a placed DEF with two logic cells in five SLVT cells and the rest LVT, 40% against a limit of 35%
+# Copy of a placed DEF with two logic cells in five SLVT cells and the rest LVT, 40% against a limit of 35%.
+# RVT cells count as logic cells too.
 
 lassign $argv source target
 set file [open $source]
@@ -10,7 +11,7 @@ set index 0
 set swapped 0
 set lines {}
 foreach line [split $text "\n"] {
-    if {[regexp {^(\s*-\s+\S+\s+)(\S+)_ASAP7_75t_S?L(\s.*)$} $line -> head cell tail]
+    if {[regexp {^(\s*-\s+\S+\s+)(\S+)_ASAP7_75t_(?:SL|L|R)(\s.*)$} $line -> head cell tail]
         && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
         if {$index % 5 < 2} {
             set line "${head}${cell}_ASAP7_75t_SL${tail}"
