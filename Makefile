@@ -189,14 +189,17 @@ views: $(VIEWS)
 
 $(eval $(call final_rules,$(FLOW_DIR),$(GDS_DIR),$(VIEWS_DIR)))
 
-# The README's picture, scaled down from that of release 1.3's layout, and the map of its spare groups
+# The README's pictures, scaled down from those of release 1.3's and release 1.5's layouts, and the map
+# of release 1.3's spare groups
 README_PICTURE = doc/images/$(DESIGN_TOP).png
 SPARES_PICTURE = doc/images/$(DESIGN_TOP)_spares.png
+POWER_PICTURE = doc/images/$(DESIGN_TOP)_power.png
 
-readme-picture: spare
+readme-picture: spare power
 	@mkdir -p $(dir $(README_PICTURE))
 	convert $(BUILD)/spare/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(README_PICTURE)
 	convert $(BUILD)/spare/gds/$(DESIGN_TOP)_spares.png -resize 1000x -colors 16 $(SPARES_PICTURE)
+	convert $(BUILD)/power/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(POWER_PICTURE)
 
 include scripts/views.mk
 ifeq ($(GRADE),)

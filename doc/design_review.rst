@@ -751,3 +751,147 @@ README (runs/ record *Release 1.4*).
      - The copy takes the project's own benches too, before the patch.
      - ``make metal-src``
      - passes: the patch applies in every run
+
+Release 1.5: power recovery
+---------------------------
+
+The power recovery plan (DRQ slice plan, section Power recovery) was reviewed twice. Cases W1 to W4
+come from the review of the plan, by a reviewer given the requirements and the plan only, who worked
+by reading, so its delays and power shares are estimates. Cases V1 onwards come from a second
+reviewer who had no part in the release, given the requirements, the plan, the project's section and
+the patch only, who also worked by reading and ran nothing. The bench runs named here are those of the
+patched sources (``build/power/src``). The status column gives the release run named in the README
+(runs/ record *Release 1.5*), and the figures of the development run agree with it (record *Release 1.5: power recovery*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - W1
+     - The plan's estimate took its saving from the 1.38 uW average of a register, which holds
+       leakage and the data power of registers that load every cycle, and costed 136 gates at 0.3
+       mW. At 1.1 uW of clock pin a register the transposer alone nets about 3.2 mW, short of the
+       3.71 mW that the goal needs.
+     - serious
+     - The saving is taken from each group's clock-pin power in a report of release 1.4's sign-off
+       power, the gates are costed at two or three registers each, and every seldom loading group
+       was a candidate. The report showed 1.24 to 1.34 uW of clock pin a core register, 5.63 mW on
+       the 4,492 registers that the 80 gates serve, 0.04 mW on the APB domain's registers (left
+       ungated), and 0.06 mW of standard-cell leakage.
+     - power report in the runs/ record *Release 1.5: power recovery*; ``logic_power_mw`` goal
+     - passes: ``logic_power_mw`` 17.67 mW (release run)
+   * - W2
+     - Gates hung as plain sinks of the tree clock their registers late by the gate's delay, which
+       costs hold at FF from ``byte_s9`` into the blocks and setup where a gated read register or
+       parameter set launches; scan links into a gated group see the same skew.
+     - serious
+     - The tree builder counts each gate and the net below it as part of the path to the
+       registers and hangs the gate early on its band's branch, so the gate's delay falls on the
+       clock-gating check. Scan chains are ordered by clock leaf, so a gate's registers follow each
+       other in their chain.
+     - mean arrival at gated and ungated registers at SS and FF, clock-gating checks by gate
+       (``make power-gates-finish``); hold at FF in both modes in the sign-off
+     - passes: gated registers 4.2 ps (SS) and 1.0 ps (FF) after the ungated mean; FF hold +14.0 ps
+   * - W3
+     - An RVT swap with no floor slows the paths that a later metal fix must load, and hold trimming
+       with no floor breaks release 1.3's one delay cell a group.
+     - medium
+     - No swap leaves a path under +60 ps at SS (the swap stage puts back any swapped cell on a
+       path under +65 ps in the flow's timing), and hold repair keeps release 1.3's 12 ps margins
+       so that FF hold stays at or above +9.2 ps (a goal of the sign-off configuration).
+     - swap report (``reports/vt_swap.rpt``) with the share of cells by threshold voltage and the
+       slack of the swapped cells; hold at FF in the sign-off
+     - passes: 23,273 RVT cells, 0 SLVT, none on a path under +65 ps in the flow; FF hold +14.0 ps
+   * - W4
+     - An enable that is only the load decode loses a synchronous reset of a gated register, and a
+       property stated on the patched RTL holds by construction.
+     - medium
+     - The block count's gate also opens while ``rst_n`` is low. For every enable, a checker bound
+       into release 1.4's RTL asserts on every edge of every bench run that a register keeps its
+       value whenever its enable is low.
+     - ``make power-enables`` (17 runs), ``make power-enables-bad`` (the next parameter set's enable
+       without ``load_fields`` fails)
+     - passes: 17 of 17 runs, every gate kind checked in each; the bad case fails
+   * - V1
+     - ``wb_ready`` (input budget 470 ps) drives the enables of the skid and block count gates, whose
+       clocks arrive early by the gate and the net below it, so the clock-gating check from the port
+       may hold far less than the "most of a cycle" that the section promises.
+     - serious
+     - The gates stay: they save 0.13 mW, and the sign-off times the clock-gating check from the
+       port like any other port path. The section names these two gates as port paths. The flow
+       reads the check at the skid gate as the worst of all 80 gates.
+     - clock-gating checks by gate in the run record; sign-off slack in both modes at SS
+     - passes: worst clock-gating setup +78.6 ps (skid gate, flow), sign-off setup +35.9 ps
+   * - V2
+     - The command copy's load multiplexer on ``start`` goes, so its 267 registers take data from
+       the APB domain with only the gate's enable to qualify them, which a crossing check may not
+       accept.
+     - medium
+     - None needed: the enable is the same ``start`` qualification, and the sign-off's crossing check
+       accepts it (7 of 7 items on the patched netlist, with the three qualified crossings of release
+       1.4 unchanged).
+     - sign-off crossings
+     - passes (trial run ``x1`` and the release run)
+   * - V3
+     - The section gives 0.06 mW of standard-cell leakage where the plan gave 1.22 mW, all LVT.
+     - medium
+     - The plan's figure holds the macros' 1.16 mW. Release 1.4's instance table sums to 0.06 mW of
+       cell leakage at TT, so the swap stage stays, as the plan asks, but counts for little.
+     - power report by group (runs/ record), leakage of the release run
+     - passes: the report's leakage column
+   * - V4
+     - A mean arrival at gated and ungated registers hides one late gate, and paths between two gates
+       (parameter word to next set, next to active set, block to read register to gather, command
+       copy to the parameter macro) are not named.
+     - medium
+     - The gate report gives each gate's registers against the ungated mean at SS and FF, and the
+       earliest and latest gate. Paths between gates are timed by the sign-off like every other path.
+     - ``make power-gates-finish`` (``reports/power_gates_finish.rpt``); sign-off setup and hold at
+       SS and FF
+     - passes: every new gate within -9.2 to +20.9 ps of the ungated mean; sign-off hold +14.0 ps at FF
+   * - V5
+     - "A block's gate stays shut almost as often as a slot's would" holds at the workload's rates,
+       not at the upper bound: with a last-split row every cycle a block's gate opens on 8 of 32
+       edges and a slot's on 1.
+     - minor
+     - The section states both rates, the 1.55-point cost (2,048 OAI22x1 of 0.146 um2 over 19,282
+       um2) and the expected net saving.
+     - power by group of release 1.5 in the run record
+     - fixed in the section
+   * - V6
+     - The enable checker's expressions are typed by hand, and an unknown enable loads a gated
+       register where release 1.4's ``if`` held it (``blocks_sent`` with ``wb_ready`` unknown).
+     - minor
+     - The bench and model are locked and drive every port from reset, so no run has an unknown
+       enable after reset. The final netlist is proved equal to the patched RTL with ``scan_en`` at
+       0. A lockstep run of release 1.4 and release 1.5 RTL on every register was not made.
+     - ``make power-enables``; the release run's equivalence
+     - open: no lockstep comparison
+   * - V7
+     - Keeping release 1.3's 12 ps hold margins does not by itself give +9.2 ps at FF on a tree with
+       80 more gates, and the hold cells are only counted.
+     - minor
+     - FF hold of at least +9.2 ps in both modes is a goal of ``signoff/drq_power.toml``. The hold
+       cells are read by cause against release 1.3's (runs/ record).
+     - sign-off goals; hold cells by cause
+     - passes: FF hold +14.0 ps; 3,092 hold cells against release 1.3's 2,568, the gates' two classes not removed
+   * - V8
+     - The sign-off's mutation check left two survivors in the gates' logic: lane 6's read gate with
+       its beat compare inverted, and lane 4's ``s3_switch`` select stuck at 1 behind the active-set
+       gate.
+     - minor
+     - Both are equivalent. Lane 6's register then loads at beat 5 of the same issue, and the block
+       under read cannot change before its beat 7, because its credits return only then. The early
+       active-set load takes ``next_fields`` at the ``s2_switch`` edge, when it still holds the fields
+       that the active set took at the previous fetch. A bench of the project's own
+       (``drq_power_cases_tb``, ``+test=fields``) switches groups back to back with opposite zero
+       points, after resets and after rewrites of a held group's fields, and passes on both mutants
+       as on the design.
+     - sign-off mutants (bars 85% and 70%); ``drq_power_cases_tb``
+     - passes the bars: 29 of 30 and 19 of 20; both survivors argued equivalent, not killed

@@ -13,7 +13,7 @@ sign-off run of release 1.1 (runs/ record *Release 1.1*) unless a line names ano
 Releases
 --------
 
-Every release builds from the same checkout, and all five have release 1.0's outline, pins, pin
+Every release builds from the same checkout, and all six have release 1.0's outline, pins, pin
 order and M9 supply straps. ``make`` builds them in the order of the table.
 
 =======  =========  =======  ==================  ============================================
@@ -24,6 +24,7 @@ Release  Level      Commit   Built alone by      Layout and views
 1.2      drq_1200   270757d  ``make grade``      ``build/1200/flow``, ``build/1200/views``
 1.3      drq_spare  6cd02d4  ``make spare``      ``build/spare/flow``, ``build/spare/views``
 1.4      drq_metal  894f5d1  ``make metal``      ``build/metal/flow``, ``build/metal/views``
+1.5      drq_power  RELCOMMIT  ``make power``      ``build/power/flow``, ``build/power/views``
 =======  =========  =======  ==================  ============================================
 
 Release 1.0 is the layout of commit c1d497b, whose clean checkout gave the release run, with
@@ -74,6 +75,14 @@ patched RTL, and routes the fix. Its sign-off takes the locked limits of
 ``signoff/drq_metal.limits.toml``, whose frozen table holds release 1.3's final layout. Release 1.4
 is commit 894f5d1, whose clean checkout gave its release run (runs/ record *Release 1.4*). That run
 rebuilt releases 1.0 to 1.3 to the final DEFs of release 1.3's release run by sha256.
+
+Release 1.5 is laid out by ``make GRADE=power``, which reads ``flow/settings_power.mk`` (release 1.3's
+settings and its own) and writes every result under ``build/power``. ``make power`` applies
+``eco/power.patch`` on top of release 1.4's patched copy to ``build/power/src``, synthesizes it, and
+runs every stage with release 1.3's floorplan, spare groups and margins, plus a threshold voltage
+swap after routing (``flow/vt_swap.tcl``). Its sign-off takes the locked limits of
+``signoff/drq_power.limits.toml``, whose frozen table holds release 1.0's final layout. Release 1.5
+is commit RELCOMMIT, whose clean checkout gave its release run (runs/ record *Release 1.5*).
 
 Release 1.1
 -----------
@@ -437,6 +446,64 @@ within 1.5 ps of release 1.3's figures.
 At the workload the block draws 90.93 mW, 0.01 mW more than release 1.3, and the static drop is
 2.23% on ``VDD`` (15.6 mV) and 2.05% on ``VSS`` (14.3 mV), as in release 1.3, against 3%.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function, bit for bit, laid out anew at 937.5 ps with clock gates on
+the registers that load seldom and RVT cells where slack allows. It replaces release 1.4 in the same
+place: the outline, the pins, the pin order and the M9 supply straps are release 1.0's, and the spare
+scheme is release 1.3's. The DRQ slice plan, section Power recovery (release 1.5), gives the gates.
+Nothing changes for software: the registers, the ID 0x4452_5102 and STATUS bit ``clipped`` behave as
+in release 1.4.
+
+The figures in this section come from release 1.5's release run on commit RELCOMMIT (runs/ record
+*Release 1.5*).
+
+=============================  ====================================================================
+Item                           Release 1.5 against release 1.4
+=============================  ====================================================================
+Ports, pin order, outline      unchanged. The sign-off's frozen check holds the outline, the pins,
+                               the pin order and M9 to release 1.0's final layout, and the view
+                               read-back holds ``drq.lef`` to release 1.1's size and pins, which
+                               are release 1.4's.
+Supply straps                  unchanged
+Constraints                    unchanged. ``drq.sdc`` and ``drq_shift.sdc`` time the same ports
+                               with the same budgets.
+Layout, netlist                new, from synthesis on. The netlist holds 96 clock gates (80 new)
+                               and RVT cells (23,273 of 50,362 placed cells), so the chip reads the
+                               kit's RVT cell views beside the LVT ones. SLVT stays at 0%.
+Timing models, parasitics      new (section Views), within the view check's bounds of the block
+Spare cells                    48 complete groups as in release 1.3, none used, every point within
+                               17.78 um of one. ``drq_spares.csv`` lists them with this layout's
+                               places and nets; the cell names are release 1.3's.
+Scan chains                    new order: 9 chains, the core chains of about 1,230 flops with the
+                               spare flops among them. Each gate is open while ``scan_en`` is high,
+                               so shift needs nothing new, but a test program for release 1.4 does
+                               not fit.
+Latency and throughput         unchanged: nine cycles and one row per cycle
+Power                          the block's own power at the workload 17.67 mW against 24.51 mW,
+                               all 84.08 mW against 90.93 mW
+=============================  ====================================================================
+
+Slack at sign-off, in ps (release 1.4 in brackets):
+
+=======  ===============  ===============  ===============  ===============
+Corner   func setup       func hold        shift setup      shift hold
+=======  ===============  ===============  ===============  ===============
+SS       +35.9 (+38.4)    +38.9 (+36.2)    +725.1 (+722.6)  +38.9 (+36.2)
+TT       +187.2 (+176.0)  +22.0 (+20.6)    +796.0 (+791.1)  +22.0 (+20.6)
+FF       +246.5 (+240.2)  +14.0 (+12.3)    +834.5 (+827.5)  +14.0 (+12.3)
+=======  ===============  ===============  ===============  ===============
+
+At the workload the block draws 84.08 mW, of which the clock network takes 4.36 mW, the registers
+9.02 mW, the combinational logic 4.29 mW and the macros 66.42 mW (the specification's figures
+included). Leakage is 1.21 mW, nearly all of it the macros'. The static drop is 2.21% on ``VDD``
+(15.5 mV) and 2.04% on ``VSS`` (14.3 mV), against 3%.
+
+A chip that replaces release 1.4 by release 1.5 must take the new netlist, timing models,
+parasitics and GDS together, and its test program the new chain order. The clock gates need no
+constraint of the chip: their checks are inside the block, and ``scan_en`` opens them.
+
 Outline
 -------
 
@@ -666,7 +733,7 @@ M9, and a label on its layer for every pin in the GDS.
 Open items
 ----------
 
-Releases 1.0 to 1.4 are signed off with the items below open or resting on estimates.
+Releases 1.0 to 1.5 are signed off with the items below open or resting on estimates.
 
 - The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
   carry a derate of 10%, their power is their Liberty models' power plus the specification's

@@ -1286,8 +1286,11 @@ scan shift. Each enable is the decode that already selects its registers' load. 
 a register's whole load enable, the load multiplexer goes, and where one gate serves registers with
 different loads (the row slots of a block, the registers of a parameter set), each register keeps its
 own select behind the gate. We keep the selects there because dropping them for every slot would take
-1.55 points of utilization and leave the block below the 52% that the floorplan check allows. At the
-workload's rates a block's gate stays shut almost as often as a slot's would.
+1.55 points of utilization (2,048 OAI22x1 of 0.146 um2 in the 19,282 um2 core) and leave the block
+below the 52% that the floorplan check allows. A block's gate opens on each of its eight rows' writes,
+so with a last-split row on every cycle it would be open on 8 of 32 edges where a slot's gate would
+be open on one. Under the workload it is open on 9.4% of the edges, which leaves 0.24 mW of the
+transposer's 2.55 mW.
 
 =====================================  ==============================  =====  ========  ==============================================
 Gate (instance under the lane, pair    Registers                       Gates  Flops     Enable
@@ -1314,7 +1317,8 @@ The block count is the only gated register with a synchronous reset, and its gat
 cycle and stay on the free-running clock, and the ID stays 0x4452_5102. No gate serves registers
 spread along the strip: the lane and pair gates sit in their bands, and the parameter word and
 command copy gates beside the parameter macro. The 80 gates serve 4,492 registers whose clock pins
-drew 5.63 mW in release 1.4.
+drew 5.63 mW in release 1.4. Less what the gates leave open (about 0.8 mW at the upper bounds) and
+their own clock pins (about 0.3 mW), that is about 4.5 mW, against the 3.71 mW that the goal needs.
 
 Gating must change no register's value on any cycle. For every enable, a checker bound into release
 1.4's RTL (``tests/bench/drq_gate_enables.sv``, ``make power-enables``) asserts on every edge of every
@@ -1333,7 +1337,9 @@ group, and setup where a gated read register or parameter set launches into the 
 the S3 and S4 stages. The tree builder therefore counts each gate and the net below it as part of
 the path to the registers, and hangs the gate where a leaf buffer would stand, earlier on its band's
 branch, so that its registers see the clock with their ungated neighbours. The gate's delay falls on
-the clock-gating check at its enable instead, which has most of a cycle. The run record gives the
+the clock-gating check at its enable instead, which has most of a cycle. Two enables come from a
+port: ``wb_ready`` reaches the skid and block count gates, and the sign-off times those checks as
+port paths with the 470 ps input budget. The run record gives the
 mean clock arrival at gated and ungated registers at SS and FF (they must agree within the tree's
 skew), the clock-gating checks by gate, and the tree's buffer count. Scan chains are ordered by clock
 leaf, so a gate's registers follow each other in their chain and no scan link crosses a gate's delay

@@ -26,7 +26,7 @@ sign-off's own list of clock cells.
    other combinational logic            combinational  36196     4.209                         0.031
    hold delay cells                     combinational   2355     0.369                         0.001
    accumulate pipeline                  register        1912     3.408     2.392     1.011     0.005       1.251
-   transposer slots                     register        2048     2.575     2.545     0.024     0.005       1.243
+   transposer blocks                    register        2048     2.575     2.545     0.024     0.005       1.243
    deskew delay lines                   register        1152     2.046     1.442     0.601     0.003       1.252
    requantizer pipeline                 register        1912     1.948     1.219     0.724     0.005       0.638
    requantizer parameter sets           register         992     1.329     1.251     0.075     0.003       1.262
@@ -99,3 +99,158 @@ they keep about 5.5 mW of it, and the leaf nets behind the gates stop switching 
 clock pins cost about 0.1 mW. Synthesis of the patched RTL (``make power-synth``, 937.5 ps, release
 1.0's settings) gives 41,313 cells and 9,984.6 um2 with the macros, against release 1.4's 42,173 and
 10,165.0 um2, so the block starts at about 52.8% with the spares.
+
+Layout runs
+-----------
+
+A layout run from synthesis to the views takes about three minutes on 8 threads, and a whole
+development sign-off 12 minutes. Runs 1 to 6 were made in the work area; the layout of run 6 is the
+release candidate.
+
+==========  ===============================================================  ==================================================
+Run         What failed or was judged                                        Fix
+==========  ===============================================================  ==================================================
+1           First layout of the patched netlist with release 1.3's           Kept: the goal is met with 3 mW to spare. The
+            settings. At global route +39.4 ps setup at SS, +11.7 ps hold    hold cells were read by cause (below).
+            at FF, no overflow. Gated registers' mean clock arrival within
+            1.7 ps of the ungated ones at both corners. Sign-off power
+            alone (``--only power``): clock 4.23, registers 9.05,
+            combinational 4.51 mW, 17.79 mW against 24.51.
+2           The swap stage found no RVT master: the floorplan's database     The RVT Liberty and LEF are stage inputs of
+            had been made before the RVT LEF was added, and the stage        release 1.5 (``GRADE_VARS``), so every stage is
+            hashes did not hold the library lists.                           made again when they change.
+3           Still no swap: the stage took every cell for a port buffer,      Supply pins are skipped.
+            because the supply pins' nets have ports.
+4           24,077 cells swapped, then the finish stage stopped: the fast    XOR2 and XNOR2 keep LVT.
+            RVT library has no A to Y arcs for XOR2 and XNOR2 (STA-1122),
+            which would leave them untimed at FF.
+5           Finish stopped at filler placement (DPL-0050, no fillers for     RVT fillers join the fill list.
+            the RVT implant).
+6           23,273 cells RVT, 27,089 LVT. Flow: +28.6 ps setup at SS,        Release candidate: development sign-off 29 of 30
+            +14.3 ps hold at FF, 0 router violations. With the RVT           checks pass, ``record`` fails for want of rows.
+            libraries read at every stage the repairs gave +28.6 ps where
+            run 1 had +42.7 ps.
+trial       ``CTS_MAX_SKEW`` 15 in place of 30, to cut the hold cells on     Rejected: 2,871 hold cells at global route against
+            gated registers.                                                 run 6's 2,472.
+==========  ===============================================================  ==================================================
+
+The swap stage (``flow/vt_swap.tcl``) reads the extracted routed layout, swaps in rounds the cells
+whose worst path has at least 300, 200, 150 and 120 ps at every scene, and after each round puts
+back every swapped cell that lies on a path under 65 ps, 5 ps above the plan's floor of 60 ps for
+what the flow reads worse than the sign-off. Run 6's report:
+
+.. code-block:: text
+
+   threshold 300 ps: 16563 cells swapped, 0 put back, 16563 RVT in all
+   threshold 200 ps: 2779 cells swapped, 92 put back, 19250 RVT in all
+   threshold 150 ps: 2782 cells swapped, 317 put back, 21715 RVT in all
+   threshold 120 ps: 2172 cells swapped, 614 put back, 23273 RVT in all
+   swapped cells with worst path slack 60-100 ps: 1472
+   swapped cells with worst path slack 100-150 ps: 3286
+   swapped cells with worst path slack 150-200 ps: 1768
+   swapped cells with worst path slack 200-300 ps: 4111
+   swapped cells with worst path slack 300 and more ps: 12636
+
+Setup at SS stayed +28.6 ps in the flow and hold at FF +14.3 ps. The swap saved 0.016 mW of
+leakage at TT (1.223 to 1.207 mW, the macros' 1.16 mW included), as the power report foretold.
+
+Clock tree through the gates
+----------------------------
+
+``make power-gates-finish`` on run 6's final layout (extracted parasitics):
+
+.. code-block:: text
+
+   clock gates: 96, driving 9468 registers (4976 behind the accumulate and requantizer gates); 702 registers on ungated clocks
+   func_slow core_clk arrival (mean, min, max ps): ungated 394 registers 264.2 254.9 274.9; new gates 4492 registers 268.5 256.6 285.1; accumulate and requantizer gates 4976 registers 265.7 250.6 278.4; new gates minus ungated +4.2
+   func_fast core_clk arrival (mean, min, max ps): ungated 394 registers 159.6 152.4 166.3; new gates 4492 registers 160.6 150.4 174.1; accumulate and requantizer gates 4976 registers 159.7 150.7 168.8; new gates minus ungated +1.0
+   new gates' registers against the ungated mean at SS: earliest -7.7 ps (g_lane[0].u_lane.u_buffer.g_block[1]), latest +20.9 ps (g_lane[3].u_lane.u_buffer.g_block[1])
+   new gates' registers against the ungated mean at FF: earliest -9.2 ps (g_lane[0].u_lane.u_buffer.g_block[1]), latest +14.4 ps (g_lane[0].u_lane.u_buffer.g_block[0])
+   clock-gating checks: worst setup 78.6 ps at u_writeback.u_skid_gate, worst hold 68.8 ps at u_command.u_answer_gate
+   clock tree buffers and inverters: 720; hold cells: 3092; cells by threshold voltage: LVT 27089, RVT 23273, SLVT 0 of 50362
+
+The tree builder hangs each gate early on its branch, so the gated registers see the clock with
+their ungated neighbours: their mean arrival is 4.2 ps later at SS and 1.0 ps later at FF, and each
+gate's registers lie within -9.2 to +20.9 ps of the ungated mean. The tree has 720 buffers and
+inverters against release 1.3's 370, because each gate of 32 to 65 registers gets a small tree of
+its own. The buffers behind a gate switch only when it opens, so the tree's power still fell from
+5.87 to 4.26 mW.
+
+Hold cells by cause
+-------------------
+
+Each hold cell is traced up to the cell that launches its path and down to the pins it delays
+(``make power-gates-finish``, and ``GATES_FLOW_DIR=build/spare/flow`` for release 1.3):
+
+=============================  ============  ============================
+Cause                          Release 1.3   Release 1.5 (run 6)
+=============================  ============  ============================
+Scan links between leaves      151           369
+Scan links within a leaf       79            16
+Spare-flop links               32            49
+Ports                          74            31
+Macro inputs                   1,296         1,173
+Registers behind new gates     (none)        563
+Other registers                936           891
+All                            2,568         3,092
+=============================  ============  ============================
+
+Release 1.0 had 1,728. Macro inputs take the most in both releases, because the macros ask for
+about 50 ps of hold at every corner. The two classes that grew are the gates' own: the gates'
+small trees double the clock leaves, so a chain crosses from one leaf to the next twice as often,
+and the registers behind a gate see the clock up to 14 ps from the ungated mean at FF, so the short
+paths from ``byte_s9`` and the parameter word into them need delay. A tighter tree (trial run) cost
+more cells than it saved, and the scan order already takes each chain's leaves in falling order of
+arrival. These causes were read and not removed: the 3,092 cells draw 0.37 mW in all, and FF hold
+stays at +14.0 ps in the sign-off.
+
+Figures
+-------
+
+=================================  ======================  ======================
+Figure                             Release 1.4             Release 1.5, run 6
+=================================  ======================  ======================
+Logic power (``logic_power_mw``)   24.51 mW                17.67 mW
+Clock network                      5.90 mW                 4.36 mW
+Registers                          14.03 mW                9.02 mW
+Combinational                      4.58 mW                 4.29 mW
+Leakage (macros included)          1.22 mW                 1.21 mW
+All power                          90.93 mW                84.08 mW
+IR drop, VDD                       2.23%                   2.21%
+Setup WNS at SS, func and shift    +38.4 ps, +722.6 ps     +35.9 ps, +725.1 ps
+Hold WNS at FF, SS                 +12.3 ps, +36.2 ps      +14.0 ps, +38.9 ps
+Cells placed, synthesized          50,378, 42,173          50,362, 41,304
+Utilization at the floorplan       53.56% (release 1.3)    52.76%
+Mutants                            30/30, 18/20            29/30, 19/20
+Hold cells                         2,568                   3,092
+Clock tree buffers                 370                     720
+=================================  ======================  ======================
+
+Run 6's figures come from its development sign-off (``build/power/signoff/dev1``), which passed 29
+of 30 checks. Power by group of run 6 (``make power-groups POWER_RUN=build/power/signoff/dev1``):
+
+.. code-block:: text
+
+   clock tree buffers                   clock            720     4.260                         0.003
+   clock gates                          clock             96     0.097                         0.000
+   other combinational logic            combinational  35218     3.917                         0.014
+   hold delay cells                     combinational   2878     0.369                         0.001
+   accumulate pipeline                  register        1912     3.403     2.388     1.009     0.005       1.249
+   deskew delay lines                   register        1152     2.043     1.439     0.601     0.003       1.249
+   requantizer pipeline                 register        1912     1.956     1.218     0.733     0.005       0.637
+   transposer blocks                    register        2048     0.312     0.239     0.067     0.006       0.117
+   requantizer parameter sets           register         992     0.274     0.187     0.085     0.003       0.188
+   parameter macro output register      register         256     0.129     0.047     0.081     0.001       0.184
+   pair gather registers                register         256     0.077     0.030     0.046     0.001       0.117
+   transposer read registers            register         512     0.059     0.030     0.027     0.002       0.059
+   writeback skid register              register          65     0.007     0.000     0.007     0.000       0.000
+   writeback block count                register          32     0.003     0.002     0.000     0.000       0.073
+   responder command copy               register         267     0.002     0.001     0.001     0.001       0.003
+   read-back words                      register          64     0.002     0.000     0.002     0.000       0.005
+
+The gated groups' clock pins fell from 5.63 mW to 0.54 mW. A transposer block's gate is open on 9.4%
+of the edges, more than the slot rate, because a block takes eight rows. The 96 gates draw 0.10 mW
+and the clock tree 1.6 mW less than release 1.4's.
+
+Not run in these runs: the ``--release`` run and the rebuild of releases 1.0 to 1.4, which the
+record *Release 1.5* holds.
