@@ -205,6 +205,7 @@ include scripts/views.mk
 ifeq ($(GRADE),)
 include eco/eco.mk
 include scripts/power_enables.mk
+include scripts/lockstep.mk
 endif
 ifneq ($(SPARE_STAGE),)
 include scripts/spares.mk
@@ -309,7 +310,8 @@ ci-checks-bad:
 # since each is a run of its own from release 1.0's floorplan. Release 1.4 follows with its lock,
 # design and bench checks and its connection list's taps on release 1.3's stitched placement. Release
 # 1.5's gate enables are held against release 1.4's RTL, then its lock, design and bench checks, its
-# flow through placement with the floorplan and spare checks and its early sign-off run follow.
+# flow through placement with the floorplan and spare checks and its early sign-off run follow, and
+# last its registers in lockstep with release 1.4's.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
 ifeq ($(GRADE),)
@@ -323,6 +325,7 @@ ifeq ($(GRADE),)
 	$(MAKE) metal-ci
 	$(MAKE) power-enables power-enables-bad
 	$(MAKE) power-ci
+	$(MAKE) power-lockstep power-lockstep-bad
 endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command

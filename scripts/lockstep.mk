@@ -6,7 +6,7 @@ LOCKSTEP_REFERENCE_SRC = build/metal/src
 LOCKSTEP_SHADOW = tests/bench/drq_lockstep.sv
 LOCKSTEP_MODEL = $(LOCKSTEP_SRC)/tb/drq_model.sv
 LOCKSTEP_GATED_REGISTERS = 4492
-LOCKSTEP_CPUS ?= 0-3
+LOCKSTEP_CPUS ?=
 
 LOCKSTEP_RTL = $(sort $(wildcard $(LOCKSTEP_SRC)/rtl/*.sv))
 LOCKSTEP_REFERENCE_RTL = $(sort $(wildcard $(LOCKSTEP_REFERENCE_SRC)/rtl/*.sv))
@@ -47,7 +47,7 @@ LOCKSTEP_RUNS = $(foreach bench,$(LOCKSTEP_BENCHES),$(addprefix $(bench).,$(lock
 lockstep_bench_file = $(if $(filter drq_tb,$(1)),$(LOCKSTEP_SRC)/tb/drq_tb.sv,$(LOCKSTEP_SRC)/tests/bench/$(1).sv)
 lockstep_field = $(word $(2),$(subst ., ,$(1)))
 lockstep_plusargs = +test=$(call lockstep_field,$(1),2) $(if $(call lockstep_field,$(1),3),+seed=$(call lockstep_field,$(1),3))
-lockstep_sim = taskset -c $(LOCKSTEP_CPUS) $(simulate) -f $(2)/$(call lockstep_field,$(1),1).f \
+lockstep_sim = $(if $(LOCKSTEP_CPUS),taskset -c $(LOCKSTEP_CPUS)) $(simulate) -f $(2)/$(call lockstep_field,$(1),1).f \
 	--top $(call lockstep_field,$(1),1) $(call lockstep_plusargs,$(1))
 
 # File lists
