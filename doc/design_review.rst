@@ -868,11 +868,15 @@ patched sources (``build/power/src``). The status column gives the release run n
      - The enable checker's expressions are typed by hand, and an unknown enable loads a gated
        register where release 1.4's ``if`` held it (``blocks_sent`` with ``wb_ready`` unknown).
      - minor
-     - The bench and model are locked and drive every port from reset, so no run has an unknown
-       enable after reset. The final netlist is proved equal to the patched RTL with ``scan_en`` at
-       0. A lockstep run of release 1.4 and release 1.5 RTL on every register was not made.
-     - ``make power-enables``; the release run's equivalence
-     - open: no lockstep comparison
+     - A copy of release 1.4's RTL, its modules renamed, is bound into release 1.5's and driven from
+       the same ports in every bench run, and all 10,287 registers and every output are compared in
+       four states after each edge of both clocks. The final netlist is proved equal to the patched
+       RTL with ``scan_en`` at 0. An unknown enable can arise only from an unknown port before reset,
+       which no bench drives.
+     - ``make power-lockstep`` (17 runs), ``make power-lockstep-bad`` (the active set's gate on
+       ``s3_switch`` alone fails); the release run's equivalence
+     - passes: 17 of 17 runs with no mismatch, on the release commit's RTL after the release run;
+       the bad case fails
    * - V7
      - Keeping release 1.3's 12 ps hold margins does not by itself give +9.2 ps at FF on a tree with
        80 more gates, and the hold cells are only counted.

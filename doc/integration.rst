@@ -24,7 +24,7 @@ Release  Level      Commit   Built alone by      Layout and views
 1.2      drq_1200   270757d  ``make grade``      ``build/1200/flow``, ``build/1200/views``
 1.3      drq_spare  6cd02d4  ``make spare``      ``build/spare/flow``, ``build/spare/views``
 1.4      drq_metal  894f5d1  ``make metal``      ``build/metal/flow``, ``build/metal/views``
-1.5      drq_power  RELCOMMIT  ``make power``      ``build/power/flow``, ``build/power/views``
+1.5      drq_power  7c4953c  ``make power``      ``build/power/flow``, ``build/power/views``
 =======  =========  =======  ==================  ============================================
 
 Release 1.0 is the layout of commit c1d497b, whose clean checkout gave the release run, with
@@ -82,7 +82,7 @@ settings and its own) and writes every result under ``build/power``. ``make powe
 runs every stage with release 1.3's floorplan, spare groups and margins, plus a threshold voltage
 swap after routing (``flow/vt_swap.tcl``). Its sign-off takes the locked limits of
 ``signoff/drq_power.limits.toml``, whose frozen table holds release 1.0's final layout. Release 1.5
-is commit RELCOMMIT, whose clean checkout gave its release run (runs/ record *Release 1.5*).
+is commit 7c4953c, whose clean checkout gave its release run (runs/ record *Release 1.5*).
 
 Release 1.1
 -----------
@@ -456,7 +456,7 @@ scheme is release 1.3's. The DRQ slice plan, section Power recovery (release 1.5
 Nothing changes for software: the registers, the ID 0x4452_5102 and STATUS bit ``clipped`` behave as
 in release 1.4.
 
-The figures in this section come from release 1.5's release run on commit RELCOMMIT (runs/ record
+The figures in this section come from release 1.5's release run on commit 7c4953c (runs/ record
 *Release 1.5*).
 
 =============================  ====================================================================
@@ -735,6 +735,22 @@ Open items
 
 Releases 1.0 to 1.5 are signed off with the items below open or resting on estimates.
 
+- Release 1.5 has 3,092 hold cells against release 1.3's 2,568 (release 1.0: 1,728). Read by cause
+  (runs/ record *Release 1.5: power recovery*), the scan links between clock leaves grew from 151 to
+  369 and the registers behind the new gates took 563, because each gate has a small tree of its own,
+  which doubles the clock leaves and places some gated groups up to 14 ps from the ungated mean at
+  FF. A tighter tree cost more cells in a trial, and these causes stand. The cells draw 0.37 mW, and
+  FF hold is +14.0 ps.
+- Release 1.5's gates are checked against release 1.4's RTL by a bound checker of their enables and
+  by a lockstep run of both RTL versions that compares every register on every edge of 17 bench
+  runs. Neither covers every input sequence, and a proof of release 1.5's netlist against release
+  1.4's RTL ended without an answer (no relation found between the registers that the patch
+  regroups). An enable that is unknown loads a gated register where release 1.4 held it, which only
+  an unknown port value before reset can cause.
+- Two mutants of release 1.5's gate logic survive and are argued equivalent: lane 6's read gate with
+  its beat compare inverted, and lane 4's active-set select stuck at 1 (design review, V8).
+- Release 1.5's swap to RVT holds its 60 ps floor in the flow's timing, 5 ps above it; the sign-off
+  reads only the worst path, +35.9 ps, which no swap touched.
 - The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
   carry a derate of 10%, their power is their Liberty models' power plus the specification's
   2.0 mW and 0.4 mW (section Power), and the IR figures rest on that power, so they are

@@ -1326,7 +1326,9 @@ bench run that a register whose enable was low keeps its value, with four-state 
 on RTL without the gates that an enable misses no load and no reset. A copy whose next parameter
 set enable lacks ``load_fields`` must fail it (``make power-enables-bad``). The patched RTL then runs
 the locked bench and the extra benches, and the final netlist is proved equal to it with ``scan_en``
-at 0.
+at 0. A lockstep run binds a copy of release 1.4's RTL, its modules renamed, into release 1.5's and
+compares every register and output of the two after each edge of every bench run
+(``tests/bench/drq_lockstep.sv``, ``make power-lockstep``).
 
 Clock tree through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1358,8 +1360,9 @@ hold, and FF setup is read again after it. SLVT stays at 0%.
 Hold
 ~~~~
 
-Hold repair keeps release 1.3's margins of 12 ps, so hold at FF stays at or above release 1.3's
-+9.2 ps, because a metal fix has only one delay cell a group. The hold cells are counted by cause
+Hold repair keeps release 1.3's margins of 12 ps, and the sign-off configuration holds hold at FF
+to release 1.3's +9.2 ps or more in both modes as a goal, because a metal fix has only one delay
+cell a group. The hold cells are counted by cause
 (scan links between and within leaves, spare-flop links, ports, macro inputs, gated registers and
 other registers) in the run record, against release 1.0's 1,728 and release 1.3's 2,568. Macro
 inputs take most of them, because the macros ask for about 50 ps of hold at every corner.

@@ -303,3 +303,49 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,706 (7,903 cells, 3,803 macros, none added)
+   * - Release 1.5, power report of release 1.4 by register group (record *Release 1.5: power
+       recovery*)
+     - 7714d47
+     - report only: 24.51 mW, 5.63 mW on the clock pins of the groups that the gates serve
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,165.0 (release 1.4's synthesis with macros)
+   * - Release 1.5, run 1: first layout with the gates
+     - 9166734
+     - GDS, sign-off power alone: 17.79 mW
+     - +42.7 (flow)
+     - 0
+     - +14.3 (flow)
+     - 0
+     - 0
+     - 9,984.6 (synthesis with macros)
+   * - Release 1.5, runs 2 to 5: the swap stage (no RVT masters, supply pins, XOR2 arcs, fillers)
+     - (working tree before 670856e)
+     - swap or finish stage, each stopped or swapped nothing
+     - +28.3 (flow)
+     - 0
+     - +14.3 (flow)
+     - 0
+     - not run
+     - not read
+   * - Release 1.5, run 6: 23,273 cells RVT
+     - 670856e
+     - sign-off, 29 pass, record open (no row yet); 17.67 mW
+     - +35.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 11,601 (7,798 cells, 3,803 macros)
+   * - Release 1.5, trial: ``CTS_MAX_SKEW`` 15
+     - 670856e (setting on the command line)
+     - global route; 2,871 hold cells against run 6's 2,472
+     - +31.7 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - not run
+     - not read

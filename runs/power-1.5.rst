@@ -151,8 +151,11 @@ what the flow reads worse than the sign-off. Run 6's report:
    swapped cells with worst path slack 200-300 ps: 4111
    swapped cells with worst path slack 300 and more ps: 12636
 
-Setup at SS stayed +28.6 ps in the flow and hold at FF +14.3 ps. The swap saved 0.016 mW of
-leakage at TT (1.223 to 1.207 mW, the macros' 1.16 mW included), as the power report foretold.
+Setup at SS stayed +28.6 ps in the flow and hold at FF +14.3 ps. Of the 50,362 placed cells 23,273
+are RVT and 27,089 LVT (46% RVT), and none SLVT. The standard cells' leakage at TT went from 0.061
+mW in release 1.4 to 0.047 mW (the sign-off's leakage, the macros' 1.16 mW included, from 1.223 to
+1.207 mW), as the power report foretold. Release 1.5 carries 96 more clock gates and 500 more hold
+cells than release 1.4, so the swap's share of that is not separated here.
 
 Clock tree through the gates
 ----------------------------

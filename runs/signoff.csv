@@ -67,6 +67,24 @@ drq_metal,setup_slack_ns,0.038367
 drq_metal,synth_cells,42173
 drq_metal,timed_endpoints,43088
 drq_metal,wire_length_um,328043
+drq_power,bench_latency_cycles,9
+drq_power,bench_rows_per_cycle,1
+drq_power,bench_traffic_end_ns,5574.5
+drq_power,bench_traffic_start_ns,2589.8
+drq_power,cell_area_um2,7797.76
+drq_power,core_area_um2,19282
+drq_power,die_area_um2,20939.2
+drq_power,excepted_endpoints,1220
+drq_power,exceptions,10
+drq_power,hold_slack_ns,0.014008
+drq_power,logic_power_mw,17.6684
+drq_power,max_delays_ns,0.9375
+drq_power,period_ns,0.9375
+drq_power,power_mw,84.0834
+drq_power,setup_slack_ns,0.035926
+drq_power,synth_cells,41304
+drq_power,timed_endpoints,43284
+drq_power,wire_length_um,327533
 drq_spare,bench_latency_cycles,9
 drq_spare,bench_rows_per_cycle,1
 drq_spare,bench_traffic_end_ns,5574.5
