@@ -349,3 +349,13 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - not run
      - not read
+   * - Release 1.5, release run (record *Release 1.5*)
+     - 7c4953c
+     - SIGNOFF PASS for the six releases, ``--release`` of release 1.5 passes, views and bad cases;
+       17.67 mW
+     - +35.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 11,601 (7,798 cells, 3,803 macros)
