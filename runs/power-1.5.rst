@@ -255,5 +255,11 @@ The gated groups' clock pins fell from 5.63 mW to 0.54 mW. A transposer block's 
 of the edges, more than the slot rate, because a block takes eight rows. The 96 gates draw 0.10 mW
 and the clock tree 1.6 mW less than release 1.4's.
 
+Run 6's global route left 2 gcell edges over after the incremental route of the repairs, and the
+stage's full route that follows left none, so detailed routing started with no overflow (0
+violations). No run estimated power at placement in the flow: each was judged by its timing at
+global route, and runs 1 and 6 by the sign-off's own power check on the finished layout, 3 minutes
+of work on that path.
+
 Not run in these runs: the ``--release`` run and the rebuild of releases 1.0 to 1.4, which the
 record *Release 1.5* holds.

@@ -29,6 +29,12 @@ Release    ``6_final.def`` (sha256, first 16 digits)                            
                                                                                  record
 =========  ====================================================================  =========================
 
+Release 1.5's global route converged to no overflow in its first route. The incremental route of
+the repairs then left 2 gcell edges over capacity by 2 tracks (the printed figure, with free tracks
+on both), so the stage routed the whole layout again in the first route's rounds, which left none,
+and detailed routing started from that route and ended with 0 violations. Releases 1.0 to 1.4 print
+0 edges after the incremental route, as before.
+
 Sign-off
 --------
 
