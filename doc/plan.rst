@@ -1353,8 +1353,9 @@ Threshold voltage
 Synthesis and the repairs use LVT cells. After routing, cells whose every path keeps slack to spare
 at SS in both modes are swapped to their RVT twins, which have the same footprint and pins. No swap
 may leave a path below +60 ps at SS, above release 1.1's worst of +56.8 ps, so that a later metal fix
-can still load a net whose cells it cannot swap back. The clock network, the gates, the hold cells,
-the port buffers and the spare cells are not swapped. A swap only slows cells, so it cannot worsen
+can still load a net whose cells it cannot swap back. The clock network, the gates, the registers (whose RVT
+twins have other setup and hold times), the hold cells, the port buffers and the spare cells are not
+swapped, nor XOR2 and XNOR2, whose fast RVT library lacks the A to Y arcs. A swap only slows cells, so it cannot worsen
 hold, and FF setup is read again after it. SLVT stays at 0%.
 
 Hold
