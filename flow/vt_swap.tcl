@@ -68,9 +68,11 @@ proc cell_slack {inst} {
 }
 
 # Rounds from the largest slack down
-# Each round reads the slack through every cell left, swaps those with at least its threshold, then
-# puts back the swapped cells on every path that fell under the floor. Paths that were under it before
-# any swap keep their cells.
+# Each round reads the slack through every cell left and swaps those with at least its threshold.
+# Then every swapped cell whose worst path fell under the floor goes back, and the slack is read
+# again, until no swapped cell lies on such a path. The slack through a cell counts every path through
+# it, where the worst path of an endpoint would miss the cells of its other paths. The slacks are all
+# read before any cell goes back, since each change makes the next read time the design again.
 set swapped [dict create]
 foreach threshold $::env(VT_SWAP_THRESHOLDS) {
     set round {}
@@ -90,25 +92,19 @@ foreach threshold $::env(VT_SWAP_THRESHOLDS) {
     set restored 0
     while 1 {
         set low {}
-        foreach scene {func_slow shift_slow func_fast shift_fast} {
-            lappend low {*}[find_timing_paths -path_delay max -scenes $scene -slack_max $floor \
-                -group_path_count 100000 -endpoint_path_count 1]
-        }
-        if {![llength $low]} break
-        set back 0
-        foreach path $low {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                set inst [$block findInst [get_full_name [get_property $pin instance]]]
-                if {$inst eq "NULL" || ![dict exists $swapped [$inst getName]]} continue
-                lassign [dict get $swapped [$inst getName]] inst twin master
-                $inst swapMaster $master
-                dict unset swapped [$inst getName]
-                incr back
+        dict for {name candidate} $swapped {
+            set slack [cell_slack [lindex $candidate 0]]
+            if {$slack ne "" && $slack < $floor} {
+                lappend low $name
             }
         }
-        incr restored $back
-        if {!$back} break
+        if {![llength $low]} break
+        foreach name $low {
+            lassign [dict get $swapped $name] inst twin master
+            $inst swapMaster $master
+            dict unset swapped $name
+        }
+        incr restored [llength $low]
     }
     set line [format "threshold %s ps: %d cells swapped, %d put back, %d RVT in all" \
         $threshold [llength $round] $restored [dict size $swapped]]
@@ -124,11 +120,11 @@ report_scene_slack $report after
 set bands [dict create]
 foreach name [dict keys $swapped] {
     set slack [cell_slack [$block findInst $name]]
-    set band [expr {$slack < 100 ? "60-100" : $slack < 150 ? "100-150" : $slack < 200 ? "150-200" : $slack < 300 ? "200-300" : "300 and more"}]
+    set band [expr {$slack < 60 ? "under 60" : $slack < 100 ? "60-100" : $slack < 150 ? "100-150" : $slack < 200 ? "150-200" : $slack < 300 ? "200-300" : "300 and more"}]
     dict incr bands $band
 }
 set file [open $report a]
-foreach band {60-100 100-150 150-200 200-300 "300 and more"} {
+foreach band {"under 60" 60-100 100-150 150-200 200-300 "300 and more"} {
     set count [expr {[dict exists $bands $band] ? [dict get $bands $band] : 0}]
     puts $file "swapped cells with worst path slack $band ps: $count"
 }
