@@ -25,7 +25,17 @@ proc say {line} {
 say "Stage [file tail $::env(FLOW_INPUT)], parasitics from $parasitics"
 
 # Clock gates and the registers behind them
-# A register is gated when its clock pin is reached from a clock gate through buffers only.
+# A register is gated when its clock pin is reached from a clock gate through buffers only. The
+# lanes' accumulate and requantizer gates are release 1.0's, the others release 1.5's.
+proc input_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+
 proc clock_source {net} {
     foreach term [$net getITerms] {
         if {![$term isOutputSignal]} continue
@@ -34,15 +44,15 @@ proc clock_source {net} {
         if {[string match ICG* $master]} {
             return $inst
         }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    return [clock_source [$input getNet]]
-                }
-            }
+        if {[regexp {^(BUF|INV|HB)} $master] && [input_net $inst] ne "NULL"} {
+            return [clock_source [input_net $inst]]
         }
     }
     return ""
+}
+
+proc new_gate {gate} {
+    return [expr {![regexp {u_(accumulate|requantize)_gate} $gate]}]
 }
 
 set gated [dict create]
@@ -71,14 +81,13 @@ proc arrival_summary {pins scene} {
     return [list [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# The lanes' accumulate and requantizer gates are release 1.0's, the others release 1.5's.
 set old_gates {}
 set new_gates {}
 dict for {gate pins} $gated {
-    if {[regexp {u_(accumulate|requantize)_gate} $gate]} {
-        lappend old_gates {*}$pins
-    } else {
+    if {[new_gate $gate]} {
         lappend new_gates {*}$pins
+    } else {
+        lappend old_gates {*}$pins
     }
 }
 say [format "clock gates: %d, driving %d registers (%d behind the accumulate and requantizer gates); %d registers on ungated clocks" \
@@ -104,7 +113,7 @@ foreach scene {func_slow func_fast} {
 }
 set offsets {}
 dict for {gate pins} $gated {
-    if {[regexp {u_(accumulate|requantize)_gate} $gate]} continue
+    if {![new_gate $gate]} continue
     set line [list $gate [llength $pins]]
     foreach scene {func_slow func_fast} {
         lassign [arrival_summary $pins $scene] count mean early late
@@ -154,15 +163,6 @@ proc net_driver {net} {
     return ""
 }
 
-proc input_net {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-            return [$term getNet]
-        }
-    }
-    return NULL
-}
-
 proc hold_root {inst} {
     set net [input_net $inst]
     if {$net eq "NULL"} {
@@ -208,7 +208,7 @@ proc clock_net_of {inst} {
 
 set new_gate_registers [dict create]
 dict for {name gate} $gate_of {
-    if {![regexp {u_(accumulate|requantize)_gate} $gate]} {
+    if {[new_gate $gate]} {
         dict set new_gate_registers $name 1
     }
 }
