@@ -77,11 +77,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Cases of the independent review of the relu change (design review, section Release 1.1: ReLU).
-# The locked bench cannot change, so they stand in a bench of their own.
+# The locked bench cannot change, so they stand in a bench of their own. Its test=fields switches
+# groups around release 1.5's parameter-set gates, back to back, after resets and after rewrites of a
+# held group's field word. The two mutants that survive in the gates' logic are equivalent (design
+# review, section Release 1.5), and this test exercises the cases that would tell them apart.
 [[extra_bench]]
 top = "drq_relu_cases_tb"
 files = ["build/power/src/tb/drq_model.sv", "build/power/src/tests/bench/drq_relu_cases_tb.sv"]
-plusargs = ["+test=arithmetic", "+test=switch", "+test=resets"]
+plusargs = ["+test=arithmetic", "+test=switch", "+test=resets", "+test=fields"]
 
 # BLOCKS after blocks whose beats wait in the writeback skid register, which the locked bench never
 # reads there
@@ -89,14 +92,6 @@ plusargs = ["+test=arithmetic", "+test=switch", "+test=resets"]
 top = "drq_blocks_tb"
 files = ["build/power/src/tb/drq_model.sv", "build/power/src/tests/bench/drq_blocks_tb.sv"]
 plusargs = ["+test=skid", "+test=stalls"]
-
-# Group switches around the parameter-set gates, back to back, after resets and after rewrites of a
-# held group's field word. The two mutants that survive in the gates' logic are equivalent (design
-# review, section Release 1.5), and this bench exercises the cases that would tell them apart.
-[[extra_bench]]
-top = "drq_power_cases_tb"
-files = ["build/power/src/tb/drq_model.sv", "build/power/src/tests/bench/drq_power_cases_tb.sv"]
-plusargs = ["+test=fields"]
 
 [power]
 workload = "test=workload"

@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Testbench of the relu bit of release 1.1, driven and checked at the ports of the slice
+// Testbench of the relu bit of release 1.1 and of the group switches around release 1.5's clock gates,
+// driven and checked at the ports of the slice
 module drq_relu_cases_tb;
   import drq_model::*;
 
@@ -855,6 +856,95 @@ module drq_relu_cases_tb;
       fail("the APB resets did not reach both outcomes of a pending write");
   endtask
 
+  // Zero points of the two groups lie on opposite sides of zero in every lane, and scale and shift
+  // differ too, so that no row gives the same byte with the other group's fields.
+  task automatic configure_apart(int low_group, int high_group);
+    logic [255:0] bias_word;
+    logic [255:0] low_word;
+    logic [255:0] high_word;
+    int shift;
+    for (int l = 0; l < LANES; l++) begin
+      shift = pick(1, 2);
+      bias_word[32 * l +: 32] = 32'(pick(-20, 20));
+      low_word[32 * l +: 32] = pack_field(pick(1, 2), shift, pick(-60, -30), 0);
+      high_word[32 * l +: 32] = pack_field(pick(3, 4), shift + 1, pick(30, 60), 0);
+    end
+    write_word(2 * low_group, bias_word);
+    write_word(2 * low_group + 1, low_word);
+    write_word(2 * high_group, bias_word);
+    write_word(2 * high_group + 1, high_word);
+  endtask
+
+  // Group switches around the parameter-set gates of release 1.5
+  localparam int GROUP_LOW = 3;
+  localparam int GROUP_HIGH = 4;
+
+  // Rows of one group and then of the other with no beat between. Only the first row of a run
+  // fetches, so the last row of the old group is one stage ahead of the switching row and still at S4
+  // on its s2_switch edge.
+  task automatic push_switch(int from, int to, int from_rows, int to_rows);
+    for (int r = 0; r < from_rows; r++)
+      push_row(8'(pick(0, 127)), from, random_sums(60));
+    for (int r = 0; r < to_rows; r++)
+      push_row(8'(pick(0, 127)), to, random_sums(60));
+  endtask
+
+  task automatic run_fields();
+    int groups [2] = '{GROUP_LOW, GROUP_HIGH};
+    int watched;
+    logic [255:0] value;
+
+    configure_apart(GROUP_LOW, GROUP_HIGH);
+
+    // Back-to-back switches in both directions, with runs of two to five rows
+    for (int trial = 0; trial < 40; trial++)
+      push_switch(groups[trial % 2], groups[1 - trial % 2], pick(2, 5), pick(2, 5));
+    push_marker();
+    drain_all();
+
+    // The same with a consumer that stops the drain at times
+    wb_ready_percent = 50;
+    for (int trial = 0; trial < 40; trial++)
+      push_switch(groups[trial % 2], groups[1 - trial % 2], pick(2, 5), pick(2, 5));
+    push_marker();
+    drain_all();
+    wb_ready_percent = 100;
+
+    // Core reset at every distance from a fetch, which can leave the next set loaded and the active set
+    // not. Back-to-back switches follow at once.
+    for (int trial = 0; trial < 16; trial++) begin
+      for (int r = 0; r < 4; r++)
+        push_row(8'(r), groups[trial % 2], random_sums(60));
+      watched = watch_count;
+      watch_group = groups[1 - trial % 2];
+      for (int r = 0; r < 8; r++)
+        push_row(8'(8 + r), groups[1 - trial % 2], random_sums(60));
+      wait (watch_count > watched);
+      wait_cycles(trial / 2);
+      core_reset(2 + trial % 3);
+      for (int k = 0; k < 3; k++)
+        push_switch(groups[(trial + k) % 2], groups[1 - (trial + k) % 2], 2, 2);
+      push_marker();
+      drain_all();
+    end
+
+    // Field word of the held group rewritten, so that its next run fetches again right behind the
+    // other group's last row
+    for (int trial = 0; trial < 8; trial++) begin
+      push_switch(groups[trial % 2], groups[1 - trial % 2], 3, 3);
+      push_marker();
+      drain_all();
+      value = model.word_value(2 * groups[1 - trial % 2] + 1);
+      for (int l = 0; l < LANES; l++)
+        value[32 * l + 21 +: 8] = value[32 * l + 21 +: 8] ^ 8'h0c;
+      write_word(2 * groups[1 - trial % 2] + 1, value);
+      push_switch(groups[1 - trial % 2], groups[trial % 2], 3, 3);
+      push_switch(groups[trial % 2], groups[1 - trial % 2], 3, 3);
+      push_marker();
+      drain_all();
+    end
+  endtask
+
   // Main
   initial begin
     string text;
@@ -867,6 +957,7 @@ module drq_relu_cases_tb;
       "arithmetic": run_arithmetic();
       "switch":     run_switch();
       "resets":     run_resets();
+      "fields":     run_fields();
       default:      fail({"unknown test ", test_name});
     endcase
     $display("test=%s: %0d rows taken in, %0d blocks closed, %0d beats checked, %0d core cycles", test_name,
