@@ -204,6 +204,7 @@ readme-picture: spare power
 include scripts/views.mk
 ifeq ($(GRADE),)
 include eco/eco.mk
+include scripts/bench_runs.mk
 include scripts/power_enables.mk
 include scripts/lockstep.mk
 endif

@@ -36,19 +36,13 @@ $(LOCKSTEP_DIR)/bad/rtl/drq_requantize.sv: $(LOCKSTEP_SRC)/rtl/drq_requantize.sv
 	@! cmp -s $< $@.new || { echo "FAIL: the active set's gate enable was not found in $<"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# Runs
-# A run is named after its bench and test, and a seed follows the test after a second dot.
-lockstep_tests_drq_tb = workload hazards credits close groups resets apb random.1 random.2 random.3 relu clip
-lockstep_tests_drq_relu_cases_tb = arithmetic switch resets
-lockstep_tests_drq_blocks_tb = skid stalls
-LOCKSTEP_BENCHES = drq_tb drq_relu_cases_tb drq_blocks_tb
-LOCKSTEP_RUNS = $(foreach bench,$(LOCKSTEP_BENCHES),$(addprefix $(bench).,$(lockstep_tests_$(bench))))
+# Runs (scripts/bench_runs.mk)
+LOCKSTEP_BENCHES = $(BENCH_RUN_BENCHES)
+LOCKSTEP_RUNS = $(BENCH_RUNS)
 
-lockstep_bench_file = $(if $(filter drq_tb,$(1)),$(LOCKSTEP_SRC)/tb/drq_tb.sv,$(LOCKSTEP_SRC)/tests/bench/$(1).sv)
-lockstep_field = $(word $(2),$(subst ., ,$(1)))
-lockstep_plusargs = +test=$(call lockstep_field,$(1),2) $(if $(call lockstep_field,$(1),3),+seed=$(call lockstep_field,$(1),3))
-lockstep_sim = $(if $(LOCKSTEP_CPUS),taskset -c $(LOCKSTEP_CPUS)) $(simulate) -f $(2)/$(call lockstep_field,$(1),1).f \
-	--top $(call lockstep_field,$(1),1) $(call lockstep_plusargs,$(1))
+lockstep_bench_file = $(call bench_run_file,$(1),$(LOCKSTEP_SRC))
+lockstep_sim = $(if $(LOCKSTEP_CPUS),taskset -c $(LOCKSTEP_CPUS)) $(simulate) -f $(2)/$(call bench_run_field,$(1),1).f \
+	--top $(call bench_run_field,$(1),1) $(call bench_run_plusargs,$(1))
 
 # File lists
 # The cell models hold the clock gate (tb/ICGx1_ASAP7_75t_L.sv), which both copies instantiate.

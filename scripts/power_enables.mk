@@ -7,20 +7,14 @@ POWER_ENABLES_RTL = $(sort $(wildcard $(POWER_ENABLES_SRC)/rtl/*.sv))
 POWER_ENABLES_MODEL = $(POWER_ENABLES_SRC)/tb/drq_model.sv
 POWER_ENABLES_KINDS = 11
 
-# Runs
-# A run is named after its bench and test, and a seed follows the test after a second dot.
-power_enables_tests_drq_tb = workload hazards credits close groups resets apb random.1 random.2 random.3 relu clip
-power_enables_tests_drq_relu_cases_tb = arithmetic switch resets
-power_enables_tests_drq_blocks_tb = skid stalls
-POWER_ENABLES_BENCHES = drq_tb drq_relu_cases_tb drq_blocks_tb
-POWER_ENABLES_RUNS = $(foreach bench,$(POWER_ENABLES_BENCHES),$(addprefix $(bench).,$(power_enables_tests_$(bench))))
+# Runs (scripts/bench_runs.mk)
+POWER_ENABLES_BENCHES = $(BENCH_RUN_BENCHES)
+POWER_ENABLES_RUNS = $(BENCH_RUNS)
 POWER_ENABLES_BAD_RUN = drq_tb.workload
 
-power_enables_bench_file = $(if $(filter drq_tb,$(1)),$(POWER_ENABLES_SRC)/tb/drq_tb.sv,$(POWER_ENABLES_SRC)/tests/bench/$(1).sv)
-power_enables_field = $(word $(2),$(subst ., ,$(1)))
-power_enables_plusargs = +test=$(call power_enables_field,$(1),2) $(if $(call power_enables_field,$(1),3),+seed=$(call power_enables_field,$(1),3))
-power_enables_sim = $(simulate) $(2) -f $(POWER_ENABLES_DIR)/$(call power_enables_field,$(1),1).f \
-	--top $(call power_enables_field,$(1),1) $(call power_enables_plusargs,$(1))
+power_enables_bench_file = $(call bench_run_file,$(1),$(POWER_ENABLES_SRC))
+power_enables_sim = $(simulate) $(2) -f $(POWER_ENABLES_DIR)/$(call bench_run_field,$(1),1).f \
+	--top $(call bench_run_field,$(1),1) $(call bench_run_plusargs,$(1))
 
 .PHONY: power-enables power-enables-bad power-enables-inputs $(addprefix power-enables-run-,$(POWER_ENABLES_RUNS))
 
