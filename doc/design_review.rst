@@ -785,7 +785,7 @@ patched sources (``build/power/src``). The status column gives the release run n
        the 4,492 registers that the 80 gates serve, 0.04 mW on the APB domain's registers (left
        ungated), and 0.06 mW of standard-cell leakage.
      - power report in the runs/ record *Release 1.5: power recovery*; ``logic_power_mw`` goal
-     - passes: ``logic_power_mw`` 17.67 mW (release run)
+     - passes: ``logic_power_mw`` 17.68 mW (release run)
    * - W2
      - Gates hung as plain sinks of the tree clock their registers late by the gate's delay, which
        costs hold at FF from ``byte_s9`` into the blocks and setup where a gated read register or
@@ -807,7 +807,9 @@ patched sources (``build/power/src``). The status column gives the release run n
        so that FF hold stays at or above +9.2 ps (a goal of the sign-off configuration).
      - swap report (``reports/vt_swap.rpt``) with the share of cells by threshold voltage and the
        slack of the swapped cells; hold at FF in the sign-off
-     - passes: 23,273 RVT cells, 0 SLVT, none on a path under +65 ps in the flow; FF hold +14.0 ps
+     - passes: 22,343 RVT cells, 0 SLVT, the worst path through a swapped cell +66.2 ps in the
+       flow; FF hold +14.0 ps. The stage of the first release run (7c4953c) read only each endpoint's
+       worst path and left 123 swapped cells under 60 ps (worst +36.6 ps); commit edda00e mended it
    * - W4
      - An enable that is only the load decode loses a synchronous reset of a gated register, and a
        property stated on the patched RTL holds by construction.
@@ -827,7 +829,7 @@ patched sources (``build/power/src``). The status column gives the release run n
        port like any other port path. The section names these two gates as port paths. The flow
        reads the check at the skid gate as the worst of all 80 gates.
      - clock-gating checks by gate in the run record; sign-off slack in both modes at SS
-     - passes: worst clock-gating setup +78.6 ps (skid gate, flow), sign-off setup +35.9 ps
+     - passes: worst clock-gating setup +78.6 ps (skid gate, flow), sign-off setup +36.0 ps
    * - V2
      - The command copy's load multiplexer on ``start`` goes, so its 267 registers take data from
        the APB domain with only the gate's enable to qualify them, which a crossing check may not
@@ -893,9 +895,9 @@ patched sources (``build/power/src``). The status column gives the release run n
      - Both are equivalent. Lane 6's register then loads at beat 5 of the same issue, and the block
        under read cannot change before its beat 7, because its credits return only then. The early
        active-set load takes ``next_fields`` at the ``s2_switch`` edge, when it still holds the fields
-       that the active set took at the previous fetch. A bench of the project's own
-       (``drq_power_cases_tb``, ``+test=fields``) switches groups back to back with opposite zero
+       that the active set took at the previous fetch. A test of the project's own bench
+       (``drq_relu_cases_tb``, ``+test=fields``) switches groups back to back with opposite zero
        points, after resets and after rewrites of a held group's fields, and passes on both mutants
        as on the design.
-     - sign-off mutants (bars 85% and 70%); ``drq_power_cases_tb``
+     - sign-off mutants (bars 85% and 70%); ``drq_relu_cases_tb`` ``+test=fields``
      - passes the bars: 29 of 30 and 19 of 20; both survivors argued equivalent, not killed

@@ -24,7 +24,7 @@ Release  Level      Commit   Built alone by      Layout and views
 1.2      drq_1200   270757d  ``make grade``      ``build/1200/flow``, ``build/1200/views``
 1.3      drq_spare  6cd02d4  ``make spare``      ``build/spare/flow``, ``build/spare/views``
 1.4      drq_metal  894f5d1  ``make metal``      ``build/metal/flow``, ``build/metal/views``
-1.5      drq_power  7c4953c  ``make power``      ``build/power/flow``, ``build/power/views``
+1.5      drq_power  a821076  ``make power``      ``build/power/flow``, ``build/power/views``
 =======  =========  =======  ==================  ============================================
 
 Release 1.0 is the layout of commit c1d497b, whose clean checkout gave the release run, with
@@ -82,7 +82,9 @@ settings and its own) and writes every result under ``build/power``. ``make powe
 runs every stage with release 1.3's floorplan, spare groups and margins, plus a threshold voltage
 swap after routing (``flow/vt_swap.tcl``). Its sign-off takes the locked limits of
 ``signoff/drq_power.limits.toml``, whose frozen table holds release 1.0's final layout. Release 1.5
-is commit 7c4953c, whose clean checkout gave its release run (runs/ record *Release 1.5*).
+is commit a821076, whose clean checkout gave its release run (runs/ record *Release 1.5*). An
+earlier release run, of commit 7c4953c, passed too, but its swap stage had left RVT cells on paths
+under the plan's 60 ps floor, so its layout was not released.
 
 Release 1.1
 -----------
@@ -456,7 +458,7 @@ scheme is release 1.3's. The DRQ slice plan, section Power recovery (release 1.5
 Nothing changes for software: the registers, the ID 0x4452_5102 and STATUS bit ``clipped`` behave as
 in release 1.4.
 
-The figures in this section come from release 1.5's release run on commit 7c4953c (runs/ record
+The figures in this section come from release 1.5's release run on commit a821076 (runs/ record
 *Release 1.5*).
 
 =============================  ====================================================================
@@ -470,7 +472,7 @@ Supply straps                  unchanged
 Constraints                    unchanged. ``drq.sdc`` and ``drq_shift.sdc`` time the same ports
                                with the same budgets.
 Layout, netlist                new, from synthesis on. The netlist holds 96 clock gates (80 new)
-                               and RVT cells (23,273 of 50,362 placed cells), so the chip reads the
+                               and RVT cells (22,343 of 50,362 placed cells), so the chip reads the
                                kit's RVT cell views beside the LVT ones. SLVT stays at 0%.
 Timing models, parasitics      new (section Views), within the view check's bounds of the block
 Spare cells                    48 complete groups as in release 1.3, none used, every point within
@@ -481,8 +483,8 @@ Scan chains                    new order: 9 chains, the core chains of about 1,2
                                so shift needs nothing new, but a test program for release 1.4 does
                                not fit.
 Latency and throughput         unchanged: nine cycles and one row per cycle
-Power                          the block's own power at the workload 17.67 mW against 24.51 mW,
-                               all 84.08 mW against 90.93 mW
+Power                          the block's own power at the workload 17.68 mW against 24.51 mW,
+                               all 84.09 mW against 90.93 mW
 =============================  ====================================================================
 
 Slack at sign-off, in ps (release 1.4 in brackets):
@@ -490,13 +492,13 @@ Slack at sign-off, in ps (release 1.4 in brackets):
 =======  ===============  ===============  ===============  ===============
 Corner   func setup       func hold        shift setup      shift hold
 =======  ===============  ===============  ===============  ===============
-SS       +35.9 (+38.4)    +38.9 (+36.2)    +725.1 (+722.6)  +38.9 (+36.2)
+SS       +36.0 (+38.4)    +38.9 (+36.2)    +725.1 (+722.6)  +38.9 (+36.2)
 TT       +187.2 (+176.0)  +22.0 (+20.6)    +796.0 (+791.1)  +22.0 (+20.6)
 FF       +246.5 (+240.2)  +14.0 (+12.3)    +834.5 (+827.5)  +14.0 (+12.3)
 =======  ===============  ===============  ===============  ===============
 
-At the workload the block draws 84.08 mW, of which the clock network takes 4.36 mW, the registers
-9.02 mW, the combinational logic 4.29 mW and the macros 66.42 mW (the specification's figures
+At the workload the block draws 84.09 mW, of which the clock network takes 4.36 mW, the registers
+9.02 mW, the combinational logic 4.30 mW and the macros 66.42 mW (the specification's figures
 included). Leakage is 1.21 mW, nearly all of it the macros'. The static drop is 2.21% on ``VDD``
 (15.5 mV) and 2.04% on ``VSS`` (14.3 mV), against 3%.
 
@@ -749,8 +751,9 @@ Releases 1.0 to 1.5 are signed off with the items below open or resting on estim
   an unknown port value before reset can cause.
 - Two mutants of release 1.5's gate logic survive and are argued equivalent: lane 6's read gate with
   its beat compare inverted, and lane 4's active-set select stuck at 1 (design review, V8).
-- Release 1.5's swap to RVT holds its 60 ps floor in the flow's timing, 5 ps above it; the sign-off
-  reads only the worst path, +35.9 ps, which no swap touched.
+- Release 1.5's swap to RVT holds its 60 ps floor in the flow's timing, where the worst path through
+  a swapped cell has +66.2 ps. The sign-off reads only the worst path, +36.0 ps, which no swap
+  touched, so the floor rests on the flow's timing.
 - The SRAM macros have a typical-only timing view and no layout. Their paths in the timing models
   carry a derate of 10%, their power is their Liberty models' power plus the specification's
   2.0 mW and 0.4 mW (section Power), and the IR figures rest on that power, so they are

@@ -349,11 +349,31 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - not run
      - not read
-   * - Release 1.5, release run (record *Release 1.5*)
+   * - Release 1.5, first release run (record *Release 1.5*): layout of run 6, not released
      - 7c4953c
      - SIGNOFF PASS for the six releases, ``--release`` of release 1.5 passes, views and bad cases;
-       17.67 mW
+       17.67 mW; 123 RVT cells left on paths under 60 ps, found afterwards
      - +35.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 11,601 (7,798 cells, 3,803 macros)
+   * - Release 1.5, run 7: swapped cells put back by the slack through each
+     - edda00e
+     - sign-off, SIGNOFF PASS (30 checks); 22,343 RVT cells, worst path through one +66.2 ps (flow);
+       17.68 mW
+     - +36.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 11,601 (7,798 cells, 3,803 macros)
+   * - Release 1.5, release run (record *Release 1.5*)
+     - a821076
+     - SIGNOFF PASS for the six releases, ``--release`` of release 1.5 passes, release 1.5's views,
+       bad cases, gate enable and lockstep checks; 17.68 mW
+     - +36.0
      - 0
      - +14.0
      - 0

@@ -104,8 +104,9 @@ Layout runs
 -----------
 
 A layout run from synthesis to the views takes about three minutes on 8 threads, and a whole
-development sign-off 12 minutes. Runs 1 to 6 were made in the work area; the layout of run 6 is the
-release candidate.
+development sign-off 12 minutes. Runs 1 to 7 were made in the work area. Run 6 was the layout of the
+first release run (commit 7c4953c), and run 7, made after a reading of the change found a fault in
+the swap stage, is the layout of the release.
 
 ==========  ===============================================================  ==================================================
 Run         What failed or was judged                                        Fix
@@ -126,41 +127,54 @@ Run         What failed or was judged                                        Fix
             which would leave them untimed at FF.
 5           Finish stopped at filler placement (DPL-0050, no fillers for     RVT fillers join the fill list.
             the RVT implant).
-6           23,273 cells RVT, 27,089 LVT. Flow: +28.6 ps setup at SS,        Release candidate: development sign-off 29 of 30
-            +14.3 ps hold at FF, 0 router violations. With the RVT           checks pass, ``record`` fails for want of rows.
-            libraries read at every stage the repairs gave +28.6 ps where
+6           23,273 cells RVT, 27,089 LVT. Flow: +28.6 ps setup at SS,        First release candidate: development sign-off 29
+            +14.3 ps hold at FF, 0 router violations. With the RVT           of 30 checks pass, ``record`` fails for want of
+            libraries read at every stage the repairs gave +28.6 ps where    rows. Its release run (7c4953c) passed.
             run 1 had +42.7 ps.
 trial       ``CTS_MAX_SKEW`` 15 in place of 30, to cut the hold cells on     Rejected: 2,871 hold cells at global route against
             gated registers.                                                 run 6's 2,472.
+7           A reading of the change after the first release run found        The stage puts a swapped cell back whenever the
+            123 RVT cells of run 6 on paths under 60 ps at SS in the         slack through the cell itself falls under the
+            flow's final timing (worst +36.6 ps, ``_60884_``), against the   floor (commit edda00e). 22,343 cells RVT, the
+            plan's floor. The put-back read only the worst path of each      worst path through any of them +66.2 ps; the
+            endpoint under the floor, so a swapped cell on another path      layout is otherwise run 6's. Development sign-off
+            into such an endpoint stayed.                                    SIGNOFF PASS, 30 checks. Release candidate.
 ==========  ===============================================================  ==================================================
 
 The swap stage (``flow/vt_swap.tcl``) reads the extracted routed layout, swaps in rounds the cells
 whose worst path has at least 300, 200, 150 and 120 ps at every scene, and after each round puts
-back every swapped cell that lies on a path under 65 ps, 5 ps above the plan's floor of 60 ps for
-what the flow reads worse than the sign-off. Run 6's report:
+back every swapped cell whose worst path is under 65 ps, until none is. The floor is 5 ps above the
+plan's 60 ps in case the flow's extraction reads a path better than the sign-off's. Run 7's report:
 
 .. code-block:: text
 
    threshold 300 ps: 16563 cells swapped, 0 put back, 16563 RVT in all
    threshold 200 ps: 2779 cells swapped, 92 put back, 19250 RVT in all
-   threshold 150 ps: 2782 cells swapped, 317 put back, 21715 RVT in all
-   threshold 120 ps: 2172 cells swapped, 614 put back, 23273 RVT in all
-   swapped cells with worst path slack 60-100 ps: 1472
-   swapped cells with worst path slack 100-150 ps: 3286
-   swapped cells with worst path slack 150-200 ps: 1768
-   swapped cells with worst path slack 200-300 ps: 4111
-   swapped cells with worst path slack 300 and more ps: 12636
+   threshold 150 ps: 2782 cells swapped, 867 put back, 21165 RVT in all
+   threshold 120 ps: 2798 cells swapped, 1620 put back, 22343 RVT in all
+   swapped cells with worst path slack under 60 ps: 0
+   swapped cells with worst path slack 60-100 ps: 987
+   swapped cells with worst path slack 100-150 ps: 2760
+   swapped cells with worst path slack 150-200 ps: 1731
+   swapped cells with worst path slack 200-300 ps: 4217
+   swapped cells with worst path slack 300 and more ps: 12648
 
-Setup at SS stayed +28.6 ps in the flow and hold at FF +14.3 ps. Of the 50,362 placed cells 23,273
-are RVT and 27,089 LVT (46% RVT), and none SLVT. The standard cells' leakage at TT went from 0.061
-mW in release 1.4 to 0.047 mW (the sign-off's leakage, the macros' 1.16 mW included, from 1.223 to
-1.207 mW), as the power report foretold. Release 1.5 carries 96 more clock gates and 500 more hold
+Run 6's stage put back only the swapped cells on each low endpoint's worst path, and its report had
+no band under 60 ps, so its 123 cells under the floor counted among the 1,472 of "60-100 ps". A
+script of the work area that read the slack through every RVT cell of run 6's final layout found
+them; the same reading of run 7 gives +66.2 ps at worst (``_44595_``).
+
+Setup at SS stayed +28.6 ps in the flow and hold at FF +14.3 ps. Of the 50,362 placed cells 22,343
+are RVT and 28,019 LVT (44% RVT), and none SLVT. The standard cells' leakage at TT went from 0.061
+mW in release 1.4 to 0.048 mW (the sign-off's leakage, the macros' 1.16 mW included, from 1.223 to
+1.208 mW), as the power report foretold. Release 1.5 carries 96 more clock gates and 500 more hold
 cells than release 1.4, so the swap's share of that is not separated here.
 
 Clock tree through the gates
 ----------------------------
 
-``make power-gates-finish`` on run 6's final layout (extracted parasitics):
+``make power-gates-finish`` on run 7's final layout (extracted parasitics), whose tree, gates and
+hold cells are run 6's:
 
 .. code-block:: text
 
@@ -170,7 +184,7 @@ Clock tree through the gates
    new gates' registers against the ungated mean at SS: earliest -7.7 ps (g_lane[0].u_lane.u_buffer.g_block[1]), latest +20.9 ps (g_lane[3].u_lane.u_buffer.g_block[1])
    new gates' registers against the ungated mean at FF: earliest -9.2 ps (g_lane[0].u_lane.u_buffer.g_block[1]), latest +14.4 ps (g_lane[0].u_lane.u_buffer.g_block[0])
    clock-gating checks: worst setup 78.6 ps at u_writeback.u_skid_gate, worst hold 68.8 ps at u_command.u_answer_gate
-   clock tree buffers and inverters: 720; hold cells: 3092; cells by threshold voltage: LVT 27089, RVT 23273, SLVT 0 of 50362
+   clock tree buffers and inverters: 720; hold cells: 3092; cells by threshold voltage: LVT 28019, RVT 22343, SLVT 0 of 50362
 
 The tree builder hangs each gate early on its branch, so the gated registers see the clock with
 their ungated neighbours: their mean arrival is 4.2 ps later at SS and 1.0 ps later at FF, and each
@@ -186,7 +200,7 @@ Each hold cell is traced up to the cell that launches its path and down to the p
 (``make power-gates-finish``, and ``GATES_FLOW_DIR=build/spare/flow`` for release 1.3):
 
 =============================  ============  ============================
-Cause                          Release 1.3   Release 1.5 (run 6)
+Cause                          Release 1.3   Release 1.5 (runs 6, 7)
 =============================  ============  ============================
 Scan links between leaves      151           369
 Scan links within a leaf       79            16
@@ -211,16 +225,16 @@ Figures
 -------
 
 =================================  ======================  ======================
-Figure                             Release 1.4             Release 1.5, run 6
+Figure                             Release 1.4             Release 1.5, run 7
 =================================  ======================  ======================
-Logic power (``logic_power_mw``)   24.51 mW                17.67 mW
+Logic power (``logic_power_mw``)   24.51 mW                17.68 mW
 Clock network                      5.90 mW                 4.36 mW
 Registers                          14.03 mW                9.02 mW
-Combinational                      4.58 mW                 4.29 mW
+Combinational                      4.58 mW                 4.30 mW
 Leakage (macros included)          1.22 mW                 1.21 mW
-All power                          90.93 mW                84.08 mW
+All power                          90.93 mW                84.09 mW
 IR drop, VDD                       2.23%                   2.21%
-Setup WNS at SS, func and shift    +38.4 ps, +722.6 ps     +35.9 ps, +725.1 ps
+Setup WNS at SS, func and shift    +38.4 ps, +722.6 ps     +36.0 ps, +725.1 ps
 Hold WNS at FF, SS                 +12.3 ps, +36.2 ps      +14.0 ps, +38.9 ps
 Cells placed, synthesized          50,378, 42,173          50,362, 41,304
 Utilization at the floorplan       53.56% (release 1.3)    52.76%
@@ -229,14 +243,15 @@ Hold cells                         2,568                   3,092
 Clock tree buffers                 370                     720
 =================================  ======================  ======================
 
-Run 6's figures come from its development sign-off (``build/power/signoff/dev1``), which passed 29
-of 30 checks. Power by group of run 6 (``make power-groups POWER_RUN=build/power/signoff/dev1``):
+Run 7's figures come from its development sign-off (``build/power/signoff/dev2``), SIGNOFF PASS with
+30 checks, its record check against the rows of the first release run. Run 6's gave 17.67 mW and
++35.9 ps. Power by group of run 7 (``make power-groups POWER_RUN=build/power/signoff/dev2``):
 
 .. code-block:: text
 
    clock tree buffers                   clock            720     4.260                         0.003
    clock gates                          clock             96     0.097                         0.000
-   other combinational logic            combinational  35218     3.917                         0.014
+   other combinational logic            combinational  35218     3.926                         0.015
    hold delay cells                     combinational   2878     0.369                         0.001
    accumulate pipeline                  register        1912     3.403     2.388     1.009     0.005       1.249
    deskew delay lines                   register        1152     2.043     1.439     0.601     0.003       1.249

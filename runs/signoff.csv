@@ -77,11 +77,11 @@ drq_power,die_area_um2,20939.2
 drq_power,excepted_endpoints,1220
 drq_power,exceptions,10
 drq_power,hold_slack_ns,0.014008
-drq_power,logic_power_mw,17.6684
+drq_power,logic_power_mw,17.6773
 drq_power,max_delays_ns,0.9375
 drq_power,period_ns,0.9375
-drq_power,power_mw,84.0834
-drq_power,setup_slack_ns,0.035926
+drq_power,power_mw,84.0923
+drq_power,setup_slack_ns,0.035978
 drq_power,synth_cells,41304
 drq_power,timed_endpoints,43284
 drq_power,wire_length_um,327533
