@@ -183,8 +183,53 @@ if {![info exists ::env(PIN_PLACEMENT_DEF)]} {
         error "$::env(PIN_PLACEMENT_DEF) has $def_units units a micron, the design [$block getDefUnits]"
     }
     set pin_pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set pins [regexp -all -inline -- $pin_pattern $text]
+
+    # A lower die spreads the pins over its shorter edge in the same order: each pin's height is scaled
+    # to the new edge and set on the nearest track of its layer that lies above the pin before it, and
+    # two tracks above the one before it on the same layer.
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> - def_bottom - def_top]} {
+        error "$::env(PIN_PLACEMENT_DEF) has no DIEAREA"
+    }
+    set die_box [$block getDieArea]
+    if {$def_top - $def_bottom != [$die_box dy]} {
+        set scale [expr {double([$die_box dy]) / ($def_top - $def_bottom)}]
+        set west {}
+        foreach {entry name layer left bottom right top x y} $pins {
+            if {$name in $west_pins} {
+                lappend west [list $name $layer $left $bottom $right $top $x $y]
+            }
+        }
+        set last_y -1
+        set last_on_layer [dict create]
+        set moved {}
+        foreach pin [lsort -integer -index 7 $west] {
+            lassign $pin name layer left bottom right top x y
+            set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+            set ys [$grid getGridY]
+            set pitch [expr {[lindex $ys 1] - [lindex $ys 0]}]
+            set lowest [expr {$last_y + 1}]
+            if {[dict exists $last_on_layer $layer]} {
+                set lowest [expr {max($lowest, [dict get $last_on_layer $layer] + 2 * $pitch)}]
+            }
+            set target [expr {round(($y - $def_bottom) * $scale) + [$die_box yMin]}]
+            set index [expr {max(round(double($target - [lindex $ys 0]) / $pitch), \
+                int(ceil(double($lowest - [lindex $ys 0]) / $pitch)))}]
+            set new_y [expr {[lindex $ys 0] + $index * $pitch}]
+            if {$new_y + $top > [$die_box yMax]} {
+                error "west pin $name does not fit below the die's north edge"
+            }
+            set last_y $new_y
+            dict set last_on_layer $layer $new_y
+            lappend moved - $name $layer $left $bottom $right $top $x $new_y
+        }
+        set pins $moved
+        puts [format "West pins: spread over %.3f um of the edge instead of %.3f um" \
+            [expr {[$die_box dy] / double($dbu)}] [expr {($def_top - $def_bottom) / double($dbu)}]]
+    }
+
     set copied 0
-    foreach {entry name layer left bottom right top x y} [regexp -all -inline -- $pin_pattern $text] {
+    foreach {entry name layer left bottom right top x y} $pins {
         if {$name ni $west_pins} continue
         set pin [odb::dbBPin_create [$block findBTerm $name]]
         odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \

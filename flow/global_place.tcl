@@ -15,8 +15,22 @@ set param_box [[lindex [macros_of $::env(PARAM_RAM_MASTER)] 0] getBBox]
 set core [$block getCoreArea]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set region [odb::dbRegion_create $block param_word]
-odb::dbBox_create $region [$core xMin] [expr {[$param_box yMax] + round($halo_y * $dbu)}] \
-    [expr {[$param_box xMax] + round($halo_x * $dbu)}] [$core yMax]
+if {[info exists ::env(PARAM_WORD_REGION)] && $::env(PARAM_WORD_REGION) eq "channel"} {
+    # A lower core leaves too few rows above the macro, so the region takes the channel east of the
+    # macro's pins, from the accumulator macros' height up. The register's wires to the lanes then
+    # run above the pairs, where every layer has tracks, and not over the macros on M6 alone.
+    set pair_left [$core xMax]
+    set pair_top [$core yMin]
+    foreach inst [macros_of $::env(ACC_RAM_MASTER)] {
+        set pair_left [expr {min($pair_left, [[$inst getBBox] xMin])}]
+        set pair_top [expr {max($pair_top, [[$inst getBBox] yMax])}]
+    }
+    odb::dbBox_create $region [expr {[$param_box xMax] + round($halo_x * $dbu)}] \
+        [expr {$pair_top + round($halo_y * $dbu)}] [expr {$pair_left - round($halo_x * $dbu)}] [$core yMax]
+} else {
+    odb::dbBox_create $region [$core xMin] [expr {[$param_box yMax] + round($halo_y * $dbu)}] \
+        [expr {[$param_box xMax] + round($halo_x * $dbu)}] [$core yMax]
+}
 set group [odb::dbGroup_create $region param_word]
 set members 0
 foreach inst [$block getInsts] {

@@ -64,9 +64,11 @@ foreach inst [macros_of $::env(ACC_RAM_MASTER)] {
 
 # The congestion report lists every gcell edge over its adjusted capacity, so a report with any entry
 # stops the stage. The overflow falls steadily over the rounds, so they run to their limit.
+# The layout is kept beside the report, so that the congestion can be mapped.
 proc check_overflow {file} {
     if {[file exists $file] && [file size $file]} {
-        error "global routing leaves overflow, listed in $file"
+        write_db $::out.overflow.odb
+        error "global routing leaves overflow, listed in $file; the layout is in $::out.overflow.odb"
     }
 }
 

@@ -45,7 +45,11 @@ proc port_registers {ports} {
     foreach port [get_ports $ports] {
         if {[get_property $port direction] eq "input"} {
             foreach end [get_fanout -from $port -endpoints_only] {
-                set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $end]]/CLK"]
+                # A clock gate's enable is an endpoint too, but its clock pin lies upstream of its
+                # registers, so it is no port register.
+                set cell [get_cells -of_objects $end]
+                if {[string match ICG* [get_property $cell ref_name]]} continue
+                set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
                 if {[llength $clock_pin]} {
                     dict set pins [get_full_name $clock_pin] $clock_pin
                 }

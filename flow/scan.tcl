@@ -151,6 +151,53 @@ proc remove_dead_repeaters {net keep} {
     remove_dead_repeaters $input $keep
 }
 
+# The clock gate ahead of a leaf net, through the tree's buffers and inverters, or the leaf net itself
+# where no gate feeds it
+proc leaf_gate {net} {
+    set start $net
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $start
+}
+
+# Orders a chain's leaves in groups, one group for the leaves behind each clock gate and one for each
+# ungated leaf, so that a gate's registers follow each other. The group with the westernmost leaf comes
+# first and the next group by its westernmost leaf last; the others follow in falling order of their
+# latest arrival, and within a group the leaves do.
+proc gate_leaf_order {leaves} {
+    set groups [dict create]
+    foreach leaf $leaves {
+        dict lappend groups [leaf_gate [lindex $leaf 0]] $leaf
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set west [tcl::mathfunc::min {*}[lmap leaf $members {lindex $leaf 2}]]
+        set latest [tcl::mathfunc::max {*}[lmap leaf $members {lindex $leaf 4}]]
+        lappend keyed [list [lsort -real -decreasing -index 4 $members] $west $latest]
+    }
+    set by_x [lsort -real -index 1 $keyed]
+    if {[llength $by_x] > 2} {
+        set middle [lsort -real -decreasing -index 2 [lrange $by_x 2 end]]
+        set ordered [list [lindex $by_x 0] {*}$middle [lindex $by_x 1]]
+    } else {
+        set ordered $by_x
+    }
+    return [concat {*}[lmap group $ordered {lindex $group 0}]]
+}
+
 proc order_scan_chains {clock chains scene column_width first_stages} {
     set block [ord::get_db_block]
 
@@ -198,8 +245,20 @@ proc order_scan_chains {clock chains scene column_width first_stages} {
     # Chains
     # The leaves, from west to east, are dealt out in equal shares. Each chain starts and ends on its
     # two westernmost leaves, which face the ports, and takes the others in falling order of arrival.
+    # Where SCAN_GATE_ORDER is 1, the leaves behind one clock gate are dealt out together, at the place
+    # of the gate's westernmost leaf, and each chain keeps them together.
+    set gate_order [expr {[info exists ::env(SCAN_GATE_ORDER)] && $::env(SCAN_GATE_ORDER)}]
     set order {}
-    foreach leaf [lsort -real -index 2 $leaves] {
+    if {$gate_order} {
+        set dealt [dict create]
+        foreach leaf [lsort -real -index 2 $leaves] {
+            dict lappend dealt [leaf_gate [lindex $leaf 0]] $leaf
+        }
+        set sorted_leaves [concat {*}[dict values $dealt]]
+    } else {
+        set sorted_leaves [lsort -real -index 2 $leaves]
+    }
+    foreach leaf $sorted_leaves {
         foreach flop [column_order [lindex $leaf 1] $column_width] {
             lappend order [list $flop $leaf]
         }
@@ -212,12 +271,16 @@ proc order_scan_chains {clock chains scene column_width first_stages} {
             lassign $item flop leaf
             dict lappend parts $leaf $flop
         }
-        set by_x [lsort -real -index 2 [dict keys $parts]]
-        if {[llength $by_x] > 2} {
-            set middle [lsort -real -decreasing -index 4 [lrange $by_x 2 end]]
-            set ordered_leaves [list [lindex $by_x 0] {*}$middle [lindex $by_x 1]]
+        if {$gate_order} {
+            set ordered_leaves [gate_leaf_order [dict keys $parts]]
         } else {
-            set ordered_leaves $by_x
+            set by_x [lsort -real -index 2 [dict keys $parts]]
+            if {[llength $by_x] > 2} {
+                set middle [lsort -real -decreasing -index 4 [lrange $by_x 2 end]]
+                set ordered_leaves [list [lindex $by_x 0] {*}$middle [lindex $by_x 1]]
+            } else {
+                set ordered_leaves $by_x
+            }
         }
         set flops [concat {*}[lmap leaf $ordered_leaves {dict get $parts $leaf}]]
 
