@@ -212,9 +212,12 @@ def main():
     parser.add_argument("--handoff-north-pins", help="copy of the pin order file among the views")
     parser.add_argument("--top", required=True)
     parser.add_argument("--reference-lef", help="abstract of the release that this one replaces, whose size and pins it must keep")
+    parser.add_argument("--reference-pins", metavar="LEF",
+                        help="abstract whose pin names, directions and edges this one must keep, at any size")
     args = parser.parse_args()
 
-    for path in filter(None, (args.lef, args.def_file, args.gds, args.tech, args.north_pins, args.reference_lef)):
+    for path in filter(None, (args.lef, args.def_file, args.gds, args.tech, args.north_pins, args.reference_lef,
+                              args.reference_pins)):
         try:
             open(path).close()
         except OSError as error:
@@ -307,6 +310,31 @@ def main():
                     not (old.region() ^ new.region()).is_empty():
                 failures.append(f"pin {name} differs from that of {args.reference_lef}")
         print(f"Footprint: size and {len(reference.pins)} pins compared with {args.reference_lef}")
+
+    # Pins of an abstract with another size
+    # Each LEF's edges are taken against its own size. Supply pins are straps over the whole block, so
+    # only their names and directions are compared.
+    if args.reference_pins:
+        reference = read_lef(args.reference_pins, args.top, units)
+        if reference.size is None:
+            failures.append(f"{args.reference_pins} gives {args.top} no size")
+        for name in sorted(set(reference.pins) - set(macro.pins)):
+            failures.append(f"pin {name} of {args.reference_pins} is not a pin of the LEF")
+        for name in sorted(set(macro.pins) - set(reference.pins)):
+            failures.append(f"pin {name} is not a pin of {args.reference_pins}")
+        for name in sorted(set(reference.pins) & set(macro.pins)):
+            old, new = reference.pins[name], macro.pins[name]
+            if old.direction != new.direction:
+                failures.append(f"{name} is {new.direction} in the LEF and {old.direction} in {args.reference_pins}")
+            if new.use in ("POWER", "GROUND") or reference.size is None:
+                continue
+            old_edge = edge_of(old.region().bbox(), reference.size)
+            new_edge = edge_of(new.region().bbox(), size)
+            if old_edge != new_edge:
+                failures.append(f"{name} is on the {new_edge} edge in the LEF and on the {old_edge} edge "
+                                f"in {args.reference_pins}")
+        print(f"Pins: names, directions and edges compared with the {len(reference.pins)} pins "
+              f"of {args.reference_pins}")
 
     # GDS
     layout = db.Layout()

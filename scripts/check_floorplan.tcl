@@ -1,7 +1,17 @@
 # Floorplan and scan check on a placed DEF, against the specification's targets and the flow's settings
 
-set target_utilization 53.0
-set target_aspect 5.0
+# A grade with its own outline sets its targets in the environment.
+proc target {name default} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        return $default
+    }
+    if {![string is double -strict $::env($name)]} {
+        error "$name is '$::env($name)', not a number"
+    }
+    return $::env($name)
+}
+set target_utilization [target CHECK_UTILIZATION 53.0]
+set target_aspect [target CHECK_ASPECT 5.0]
 set top_signal_layer M7
 set supply_pin_layer M9
 set core_chains 8
@@ -44,7 +54,7 @@ foreach {name box setting} [list die $die DIE_AREA core $core CORE_AREA] {
 }
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - $target_aspect) > 0.05 * $target_aspect} {
-    fail [format "outline is %.1f x %.1f um, %.2f:1 instead of %.0f:1" $die_width $die_height $aspect $target_aspect]
+    fail [format "outline is %.1f x %.1f um, %.2f:1 instead of %g:1" $die_width $die_height $aspect $target_aspect]
 }
 
 # Utilization at the floorplan
@@ -73,7 +83,7 @@ if {!$counted} {
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 puts [format "Utilization at the floorplan: %.2f%% of %d cells and macros" $utilization $counted]
 if {abs($utilization - $target_utilization) > 1.0} {
-    fail [format "utilization at the floorplan is %.2f%%, not within a point of %.0f%%" $utilization $target_utilization]
+    fail [format "utilization at the floorplan is %.2f%%, not within a point of %g%%" $utilization $target_utilization]
 }
 
 # Macros
@@ -104,6 +114,7 @@ foreach inst [$block getInsts] {
         if {abs([$box xMin] - [$core xMin]) > $tolerance} {
             fail "parameter macro $name is not in the south-west corner"
         }
+        set param_box $box
     } elseif {$master eq $::env(ACC_RAM_MASTER)} {
         if {![regexp $::env(ACC_RAM_REGEXP) $name -> pair bank]} {
             fail "accumulator macro $name has no lane pair and bank in its name"
@@ -132,12 +143,34 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
 }
 
-# Keep-outs
-# No row may reach into the halo around a macro. Once the cells are legalized, no cell may either;
-# before that the cut rows hold them out.
+# Channel east of the parameter macro
+# Pair 0 stands at least PARAM_RAM_CHANNEL east of the macro, which leaves room for the macro's pin
+# logic, and its halo stays inside band 0.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo_x [expr {round($halo_x * $dbu)}]
 set halo_y [expr {round($halo_y * $dbu)}]
+set channel [expr {round($::env(PARAM_RAM_CHANNEL) * $dbu)}]
+if {![info exists param_box]} {
+    fail "the design has no parameter macro $::env(PARAM_RAM_MASTER) to measure the channel from"
+} elseif {[dict exists $banks 0 0] && [dict exists $banks 0 1]} {
+    set pair_boxes [dict values [dict get $banks 0]]
+    set pair_left [tcl::mathfunc::min {*}[lmap box $pair_boxes {$box xMin}]]
+    set pair_right [tcl::mathfunc::max {*}[lmap box $pair_boxes {$box xMax}]]
+    set gap [expr {$pair_left - [$param_box xMax]}]
+    puts [format "Channel east of the parameter macro: %.3f um" [um $gap]]
+    if {$gap < $channel} {
+        fail [format "the channel east of the parameter macro is %.3f um wide, less than PARAM_RAM_CHANNEL (%g um)" \
+            [um $gap] $::env(PARAM_RAM_CHANNEL)]
+    }
+    if {$pair_right + $halo_x > [$core xMin] + $band_width} {
+        fail [format "lane pair 0 and its halo reach %.3f um, beyond band 0 at %.3f um" \
+            [um [expr {$pair_right + $halo_x}]] [um [expr {[$core xMin] + $band_width}]]]
+    }
+}
+
+# Keep-outs
+# No row may reach into the halo around a macro. Once the cells are legalized, no cell may either;
+# before that the cut rows hold them out.
 set keepouts [lmap inst $macros {
     set box [$inst getBBox]
     list [$inst getName] [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
@@ -267,6 +300,169 @@ if {$placed ne $order} {
         incr index
     }
     fail "north pins differ from the pin order file from position $index on ([lindex $placed $index] against [lindex $order $index])"
+}
+
+# Pins against a reference layout
+# A grade with another outline keeps the reference's north and south pins to the database unit (x of
+# the pin centre, layer and width), and its west and east pins on the same edges in the same order.
+# Coordinates are compared doubled, so that a centre half a unit off the grid stays exact.
+proc edge_of {box die} {
+    lassign $box x0 y0 x1 y1
+    lassign $die left bottom right top
+    if {$y1 == $top} {
+        return north
+    } elseif {$y0 == $bottom} {
+        return south
+    } elseif {$x0 == $left} {
+        return west
+    } elseif {$x1 == $right} {
+        return east
+    }
+    return inside
+}
+
+proc microns {doubled} {
+    regsub {(\.\d{3})0$} [format %.4f [expr {$doubled / 2.0 / $::dbu}]] {\1}
+}
+
+if {[info exists ::env(CHECK_PIN_REFERENCE_DEF)] && $::env(CHECK_PIN_REFERENCE_DEF) ne ""} {
+    set reference_def $::env(CHECK_PIN_REFERENCE_DEF)
+    if {[catch {open $reference_def} file]} {
+        error "can't read the pin reference: $file"
+    }
+    set text [read $file]
+    close $file
+    if {![regexp -line {^UNITS DISTANCE MICRONS (\d+) ;} $text -> reference_dbu] || $reference_dbu != $dbu} {
+        error "$reference_def does not have the layout's $dbu units a micron"
+    }
+    if {![regexp -line {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> left bottom right top]} {
+        error "$reference_def has no rectangular DIEAREA"
+    }
+    set reference_die [list $left $bottom $right $top]
+    set end [string first "\nEND PINS" $text]
+    if {![regexp -line -indices {^PINS (\d+) ;} $text header count] || $end < [lindex $header 1]} {
+        error "$reference_def has no PINS section"
+    }
+    set declared [string range $text {*}$count]
+    set statements [lrange [split [string range $text [lindex $header 1] $end] ";"] 1 end-1]
+    unset text
+    if {[llength $statements] != $declared} {
+        fail "the reference $reference_def declares $declared pins and lists [llength $statements]"
+    }
+
+    # Reference pins as {edge layer box}, the box in absolute units
+    set reference_pins [dict create]
+    set unread [dict create]
+    set shape_pattern {\+ LAYER (\S+) (?:\+ \S+ \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)}
+    foreach statement $statements {
+        set statement [string trim [regsub -all {\s+} $statement " "]]
+        if {![regexp {^- (\S+) } $statement -> name]} {
+            fail "can't read the reference pin statement '[string range $statement 0 60]'"
+            continue
+        }
+        if {[regexp {\+ USE (POWER|GROUND)\M} $statement]} continue
+        set shapes [regexp -all -inline $shape_pattern $statement]
+        set places [regexp -all -inline {\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $statement]
+        if {[regexp -all {\+ PORT\M} $statement] > 1 || [regexp {\+ (POLYGON|VIA)\M} $statement] ||
+                [llength $shapes] != 6 || [llength $places] != 4} {
+            fail "reference pin $name is not one placed shape, which this check reads"
+            dict set unread $name 1
+            continue
+        }
+        lassign $shapes - layer x0 y0 x1 y1
+        lassign $places - x y orient
+        switch -- $orient {
+            N {set box [list $x0 $y0 $x1 $y1]}
+            S {set box [list [expr {-$x1}] [expr {-$y1}] [expr {-$x0}] [expr {-$y0}]]}
+            W {set box [list [expr {-$y1}] $x0 [expr {-$y0}] $x1]}
+            E {set box [list $y0 [expr {-$x1}] $y1 [expr {-$x0}]]}
+            default {
+                fail "reference pin $name has orientation $orient, which this check does not read"
+                dict set unread $name 1
+                continue
+            }
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        set edge [edge_of $box $reference_die]
+        if {$edge eq "inside"} {
+            fail "reference pin $name lies on no edge of its die"
+            dict set unread $name 1
+            continue
+        }
+        dict set reference_pins $name [list $edge $layer $box]
+    }
+
+    # Layout pins, in the same form
+    set layout_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set layout_pins [dict create]
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set pin [lindex [$port getBPins] 0]
+        if {$pin eq ""} continue
+        set shape [lindex [$pin getBoxes] 0]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        dict set layout_pins [$port getName] [list [edge_of $box $layout_die] [[$shape getTechLayer] getName] $box]
+    }
+
+    foreach name [lsort -dictionary [dict keys $layout_pins]] {
+        if {![dict exists $reference_pins $name] && ![dict exists $unread $name]} {
+            fail "pin $name is not a pin of the reference"
+        }
+    }
+    set edges [dict create]
+    foreach name [lsort -dictionary [dict keys $reference_pins]] {
+        lassign [dict get $reference_pins $name] edge layer box
+        if {![dict exists $layout_pins $name]} {
+            fail "$edge pin $name of the reference is not a pin of the layout"
+            continue
+        }
+        lassign [dict get $layout_pins $name] layout_edge layout_layer layout_box
+        if {$layout_edge eq "inside"} {
+            fail "pin $name lies on no edge, not on the reference's $edge edge"
+            continue
+        } elseif {$layout_edge ne $edge} {
+            fail "pin $name is on the $layout_edge edge, not on the reference's $edge edge"
+            continue
+        }
+        lassign $box x0 y0 x1 y1
+        lassign $layout_box layout_x0 layout_y0 layout_x1 layout_y1
+        if {$edge in {north south}} {
+            set along [expr {$x0 + $x1}]
+            set layout_along [expr {$layout_x0 + $layout_x1}]
+            if {$layout_layer ne $layer} {
+                fail "$edge pin $name is on $layout_layer, not on the reference's $layer"
+            }
+            if {$layout_along != $along} {
+                fail "$edge pin $name is at x [microns $layout_along] um, not at the reference's [microns $along] um"
+            }
+            if {$layout_x1 - $layout_x0 != $x1 - $x0} {
+                fail "$edge pin $name is [microns [expr {2 * ($layout_x1 - $layout_x0)}]] um wide, not the reference's\
+                    [microns [expr {2 * ($x1 - $x0)}]] um"
+            }
+        } else {
+            set along [expr {$y0 + $y1}]
+            set layout_along [expr {$layout_y0 + $layout_y1}]
+        }
+        dict lappend edges $edge [list $name $along $layout_along]
+    }
+
+    # Order along each edge
+    foreach edge {north south west east} {
+        if {![dict exists $edges $edge]} continue
+        set pins [dict get $edges $edge]
+        set expected [lmap item [lsort -integer -index 1 [lsort -dictionary -index 0 $pins]] {lindex $item 0}]
+        set placed [lmap item [lsort -integer -index 2 [lsort -dictionary -index 0 $pins]] {lindex $item 0}]
+        if {$placed ne $expected} {
+            set index 0
+            while {[lindex $placed $index] eq [lindex $expected $index]} {
+                incr index
+            }
+            fail "$edge pins leave the reference's order at position $index ([lindex $placed $index] against\
+                [lindex $expected $index])"
+        }
+        puts "Pins against the reference: [llength $pins] on the $edge edge"
+    }
 }
 
 # Routing layers

@@ -1,6 +1,13 @@
 # Utilization at the floorplan: synthesized cells and macros over the core area
 
+# A grade with its own outline sets its target in CHECK_UTILIZATION.
 set target_percent 53.0
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+    if {![string is double -strict $::env(CHECK_UTILIZATION)]} {
+        error "CHECK_UTILIZATION is '$::env(CHECK_UTILIZATION)', not a number"
+    }
+    set target_percent $::env(CHECK_UTILIZATION)
+}
 set tolerance_percent 1.0
 
 read_lef $::env(TECH_LEF)
@@ -47,9 +54,9 @@ puts [format "%-16s %8d %12.1f" macros $macros $macro_area]
 puts [format "%-16s %8s %12.1f" core "" $core_area]
 puts [format "%-16s %8s %11.2f%%" utilization "" $utilization]
 if {abs($utilization - $target_percent) > $tolerance_percent} {
-    puts [format "FAIL: utilization at the floorplan is %.2f%%, not within %.0f point of %.0f%%" \
+    puts [format "FAIL: utilization at the floorplan is %.2f%%, not within %.0f point of %g%%" \
         $utilization $tolerance_percent $target_percent]
     exit 1
 }
-puts [format "PASS: utilization at the floorplan is %.2f%%, within %.0f point of %.0f%%" \
+puts [format "PASS: utilization at the floorplan is %.2f%%, within %.0f point of %g%%" \
     $utilization $tolerance_percent $target_percent]

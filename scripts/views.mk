@@ -9,10 +9,10 @@ VIEWS_LEF = $(CHECKED_VIEWS)/$(DESIGN_TOP).lef
 
 check_views = $(openroad_check) scripts/check_views.tcl
 # A grade that replaces an earlier release in the chip floorplan keeps that release's size and pins
-# (FOOTPRINT_LEF).
+# (FOOTPRINT_LEF). One with its own size keeps the pin names, directions and edges of PIN_REFERENCE_LEF.
 check_abstract = timeout $(CHECK_SECONDS) $(PYTHON_EXE) scripts/check_abstract.py --def $(VIEWS_DEF) \
 	--gds $(CHECKED_VIEWS)/$(DESIGN_TOP).gds --tech $(KLAYOUT_TECH_FILE) --north-pins $(NORTH_PIN_ORDER) --top $(DESIGN_TOP) \
-	$(if $(FOOTPRINT_LEF),--reference-lef $(FOOTPRINT_LEF))
+	$(if $(FOOTPRINT_LEF),--reference-lef $(FOOTPRINT_LEF)) $(if $(PIN_REFERENCE_LEF),--reference-pins $(PIN_REFERENCE_LEF))
 
 # The target names take the Makefile's corners, so the file is included after they are set.
 ifeq ($(VIEW_CORNERS),)
@@ -48,7 +48,7 @@ check-views-abstract:
 		2>&1 | tee $(VIEWS_CHECK_DIR)/abstract.log; test $${PIPESTATUS[0]} -eq 0
 
 # Bad inputs: the slow model without the setup arc of one drain_data bit, and the abstract without the
-# wb_valid pin.
+# wb_valid pin. The footprint and the pin reference lose wb_valid in the same way.
 views_missing_arc = '^FAIL: drain_inputs setup: 1 of [0-9]* ports have no path in the view$(comma) such as drain_data\[100\]'
 
 check-views-bad: views-block-slow
@@ -70,4 +70,11 @@ ifneq ($(FOOTPRINT_LEF),)
 		> $(VIEWS_CHECK_DIR)/bad/footprint.log 2>&1
 	@grep '^FAIL' $(VIEWS_CHECK_DIR)/bad/footprint.log
 	$(call expect_failure,$(VIEWS_CHECK_DIR)/bad/footprint.log,'pin wb_valid is in only one of',Footprint check)
+endif
+ifneq ($(PIN_REFERENCE_LEF),)
+	$(PYTHON_EXE) $(CASES_DIR)/views_pin_removed.py $(PIN_REFERENCE_LEF) $(VIEWS_CHECK_DIR)/bad/pin_reference.lef wb_valid
+	! $(check_abstract:$(PIN_REFERENCE_LEF)=$(VIEWS_CHECK_DIR)/bad/pin_reference.lef) --lef $(VIEWS_LEF) \
+		> $(VIEWS_CHECK_DIR)/bad/pin_reference.log 2>&1
+	@grep '^FAIL' $(VIEWS_CHECK_DIR)/bad/pin_reference.log
+	$(call expect_failure,$(VIEWS_CHECK_DIR)/bad/pin_reference.log,'^FAIL: pin wb_valid is not a pin of',Pin reference check)
 endif
