@@ -34,7 +34,7 @@ export DESIGN_TOP
 .PHONY: all synth floorplan place cts route eco finish gds picture views equiv check-floorplan check-floorplan-bad ci-flow ci ci-checks-bad signoff \
 	readme-picture tool-versions FORCE
 ifeq ($(GRADE),)
-all: gds picture views eco-gds eco-views grade spare metal power
+all: gds picture views eco-gds eco-views grade spare metal power area
 else
 all: gds picture views design
 endif
@@ -189,17 +189,19 @@ views: $(VIEWS)
 
 $(eval $(call final_rules,$(FLOW_DIR),$(GDS_DIR),$(VIEWS_DIR)))
 
-# The README's pictures, scaled down from those of release 1.3's and release 1.5's layouts, and the map
-# of release 1.3's spare groups
+# The README's pictures, scaled down from those of the layouts of releases 1.3, 1.5 and 1.6, and the
+# map of release 1.3's spare groups
 README_PICTURE = doc/images/$(DESIGN_TOP).png
 SPARES_PICTURE = doc/images/$(DESIGN_TOP)_spares.png
 POWER_PICTURE = doc/images/$(DESIGN_TOP)_power.png
+AREA_PICTURE = doc/images/$(DESIGN_TOP)_area.png
 
-readme-picture: spare power
+readme-picture: spare power area
 	@mkdir -p $(dir $(README_PICTURE))
 	convert $(BUILD)/spare/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(README_PICTURE)
 	convert $(BUILD)/spare/gds/$(DESIGN_TOP)_spares.png -resize 1000x -colors 16 $(SPARES_PICTURE)
 	convert $(BUILD)/power/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(POWER_PICTURE)
+	convert $(BUILD)/area/gds/$(DESIGN_TOP).png -resize 1000x -colors 64 $(AREA_PICTURE)
 
 include scripts/views.mk
 ifeq ($(GRADE),)
@@ -217,6 +219,9 @@ endif
 ifeq ($(GRADE),power)
 include eco/power.mk
 endif
+ifeq ($(GRADE),area)
+include scripts/vt_trial.mk
+endif
 own-checks: check-spares
 own-checks-bad: check-spares-bad
 views: $(SPARE_LIST)
@@ -232,6 +237,8 @@ check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	$(check_floorplan) 2>&1 | tee $(FLOW_DIR)/reports/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # The check must fail on a layout with a mirrored bank, two north pins out of order and a wider die.
+# Where the pins are held to a reference layout, it must also fail on one with a drain pin moved along
+# the edge, and against a channel east of the parameter macro wider than the layout's.
 check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/bad
 	python3 tests/cases/bad_floorplan.py $(FLOW_DIR)/$(CHECK_STAGE).def $(FLOW_DIR)/bad/placed.def
@@ -241,6 +248,17 @@ check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	grep -q "north pins differ from the pin order file" $(FLOW_DIR)/bad/check.log
 	grep -q "die is (.*) um, not the frozen" $(FLOW_DIR)/bad/check.log
 	@echo "Floorplan check fails on the bad layout, as it must"
+ifneq ($(CHECK_PIN_REFERENCE_DEF),)
+	python3 tests/cases/drain_pin_moved.py $(FLOW_DIR)/$(CHECK_STAGE).def $(FLOW_DIR)/bad/pin_moved.def
+	! CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/bad/pin_moved.def \
+	$(check_floorplan) > $(FLOW_DIR)/bad/pin_moved.log 2>&1
+	grep -q "north pin drain_data\[37\] is at x .* um, not at the reference's" $(FLOW_DIR)/bad/pin_moved.log
+	@echo "Floorplan check fails on the layout with a drain pin moved, as it must"
+	! PARAM_RAM_CHANNEL=40 CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def \
+	$(check_floorplan) > $(FLOW_DIR)/bad/channel.log 2>&1
+	grep -q "the channel east of the parameter macro is .* um wide, less than" $(FLOW_DIR)/bad/channel.log
+	@echo "Floorplan check fails against a wider channel than the layout's, as it must"
+endif
 
 # Equivalence of a layout netlist against its RTL, from the netlist, the synthesis stages, the RTL
 # files and a run folder under build/. The checker runs in the real folder behind the build link,
@@ -311,8 +329,9 @@ ci-checks-bad:
 # since each is a run of its own from release 1.0's floorplan. Release 1.4 follows with its lock,
 # design and bench checks and its connection list's taps on release 1.3's stitched placement. Release
 # 1.5's gate enables are held against release 1.4's RTL, then its lock, design and bench checks, its
-# flow through placement with the floorplan and spare checks and its early sign-off run follow, and
-# last its registers in lockstep with release 1.4's.
+# flow through placement with the floorplan and spare checks and its early sign-off run follow, then
+# its registers in lockstep with release 1.4's. Last come release 1.6's lock and design checks, its flow
+# through placement with the floorplan, pin, utilization and spare checks, and its early sign-off run.
 ci:
 	$(call ci_checks,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/ci)
 ifeq ($(GRADE),)
@@ -327,11 +346,12 @@ ifeq ($(GRADE),)
 	$(MAKE) power-enables power-enables-bad
 	$(MAKE) power-ci
 	$(MAKE) power-lockstep power-lockstep-bad
+	$(MAKE) area-ci
 endif
 
 # The whole sign-off on the final layout, with its figures recorded, then the checks that the command
 # does not make, for release 1.0, the ECO of release 1.1, the grade of release 1.2, release 1.3 and
-# its metal fix, release 1.4 and release 1.5, in turn
+# its metal fix, release 1.4, release 1.5 and release 1.6, in turn
 signoff: all
 	$(signoff_run) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(LEVEL)
 	$(MAKE) final-checks
@@ -341,6 +361,7 @@ ifeq ($(GRADE),)
 	$(MAKE) spare-signoff
 	$(MAKE) metal-signoff
 	$(MAKE) power-signoff
+	$(MAKE) area-signoff
 else
 	$(MAKE) equiv EQUIV_STAGE=finish
 endif
@@ -417,6 +438,21 @@ power: $(POWER_START)
 # Target NAME of release 1.5, such as power-signoff or power-ci
 power-%: $(POWER_START)
 	$(POWER_MAKE) $*
+
+# Release 1.6
+# Release 1.5's function in a lower outline. It starts from release 1.5's sources and synthesis, and
+# takes its west pins from release 1.0's floorplan, spread over its shorter edge.
+.PHONY: area
+
+AREA_MAKE = $(MAKE) GRADE=area
+AREA_START = power-synth $(FLOW_DIR)/floorplan.odb
+
+area: $(AREA_START)
+	$(AREA_MAKE) all
+
+# Target NAME of release 1.6, such as area-signoff or area-ci
+area-%: $(AREA_START)
+	$(AREA_MAKE) $*
 else
 .PHONY: design
 
