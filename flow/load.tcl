@@ -98,11 +98,26 @@ proc repair_hold {margin} {
         }
         set_dont_touch $port_buffers
     }
+
+    # Where HOLD_KEEP_PORT_NETS is 1, the nets from the input ports to their buffers stay as they are
+    # too. A delay cell ahead of a port buffer would take the buffer off the port net, and the
+    # threshold voltage swap would then no longer know it for a port buffer.
+    set port_nets {}
+    if {[info exists ::env(HOLD_KEEP_PORT_NETS)] && $::env(HOLD_KEEP_PORT_NETS)} {
+        foreach port [[ord::get_db_block] getBTerms] {
+            if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+            lappend port_nets [get_nets [[$port getNet] getName]]
+        }
+        set_dont_touch $port_nets
+    }
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $margin
     set_dont_use $::env(HOLD_DELAY_CELLS)
     if {[llength $port_buffers]} {
         unset_dont_touch $port_buffers
+    }
+    if {[llength $port_nets]} {
+        unset_dont_touch $port_nets
     }
 }
 

@@ -32,8 +32,8 @@ export PARAM_WORD_REGION = channel
 global_place_vars += PARAM_WORD_REGION ACC_RAM_MASTER
 
 # Threshold voltage swap
-# Off unless it saves at least 0.1 mW of logic power on the same routed layout (make area-vt-trial).
-VT_STAGE =
+# Release 1.5's swap stays, since it saves at least 0.1 mW of logic power at the workload against the
+# same routed layout finished without it (make area-vt-trial).
 
 # Own checks
 # The outline departs from the 5:1 of releases 1.0 to 1.5, and the floorplan starts denser.
@@ -58,3 +58,9 @@ cts_vars += SCAN_GATE_ORDER
 # drive a macro's two clock pins, so the macros were clocked about 30 ps after the registers that
 # write them (runs/ record Release 1.6: area recovery).
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Hold
+# No delay cell may stand ahead of an input port buffer, which must stay LVT (runs/ record Release 1.6:
+# area recovery).
+export HOLD_KEEP_PORT_NETS = 1
+GRADE_VARS += HOLD_KEEP_PORT_NETS

@@ -3,7 +3,7 @@
 include = "signoff/drq_area.limits.toml"
 design = "build/area/design.json"
 
-# Flow folder of the layout; the threshold voltage trial points it at its layout with the swap
+# Flow folder of the layout; the threshold voltage trial points it at the layout without the swap
 [vars]
 flow = "build/area/flow"
 
