@@ -282,7 +282,7 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 	$(call check_netlist,$(FLOW_DIR)/$(EQUIV_STAGE).equiv.v,$(SYNTH_DIR)/stages,$(RTL_FILES),equiv)
 
 # Continuous integration: synthesis, the flow through global placement and scan stitching with its
-# checks, the equivalence check and the floorplan check
+# checks, the equivalence check and the floorplan check, and for release 1.6 the utilization check
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) $(FLOW_DIR)/scan_stitch.odb
@@ -292,6 +292,9 @@ ci-flow:
 ifneq ($(SPARE_STAGE),)
 	$(MAKE) check-spares CHECKS_STAGE=scan_stitch
 	$(MAKE) check-spares-bad CHECKS_STAGE=scan_stitch
+endif
+ifeq ($(GRADE),area)
+	$(MAKE) check-utilization check-utilization-bad
 endif
 
 # Sign-off

@@ -33,6 +33,24 @@ drq_1200,setup_slack_ns,0.033894
 drq_1200,synth_cells,43137
 drq_1200,timed_endpoints,42704
 drq_1200,wire_length_um,319486
+drq_area,bench_latency_cycles,9
+drq_area,bench_rows_per_cycle,1
+drq_area,bench_traffic_end_ns,5574.5
+drq_area,bench_traffic_start_ns,2589.8
+drq_area,cell_area_um2,7784.68
+drq_area,core_area_um2,16183.1
+drq_area,die_area_um2,17798.3
+drq_area,excepted_endpoints,1220
+drq_area,exceptions,10
+drq_area,hold_slack_ns,0.014133
+drq_area,logic_power_mw,17.6285
+drq_area,max_delays_ns,0.9375
+drq_area,period_ns,0.9375
+drq_area,power_mw,84.0349
+drq_area,setup_slack_ns,0.028737
+drq_area,synth_cells,41304
+drq_area,timed_endpoints,43284
+drq_area,wire_length_um,309070
 drq_eco,bench_latency_cycles,9
 drq_eco,bench_rows_per_cycle,1
 drq_eco,bench_traffic_end_ns,5574.5
