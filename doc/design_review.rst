@@ -901,3 +901,74 @@ patched sources (``build/power/src``). The status column gives the release run n
        as on the design.
      - sign-off mutants (bars 85% and 70%); ``drq_relu_cases_tb`` ``+test=fields``
      - passes the bars: 29 of 30 and 19 of 20; both survivors argued equivalent, not killed
+
+Release 1.6: area recovery
+--------------------------
+
+The area recovery plan (DRQ slice plan, section Area recovery in a shorter outline) was reviewed by
+one reviewer given the requirements, the plan and the released design, who worked by reading and ran
+nothing, so the areas and track counts in the cases come from the LEFs, the flow's settings and the
+run records. The status column gives the release run named in the README (runs/ record *Release
+1.6*), and the development runs are in the record *Release 1.6: area recovery*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - A1
+     - In a 50.76 um core the rows above the parameter macro are six, 57 um2, for the word
+       register's 93 um2 of flops, and west of pair 0 the flops alone (1,149 of them) fill 70% of
+       the free rows against 40% in release 1.5, before hold cells, decode and the spares pushed off
+       the macro. Release 1.0 saw both a spread word register and a region in the 15 um channel
+       overflow.
+     - serious
+     - The channel east of the parameter macro widens to 24 um and pair 0 moves east inside band 0.
+       The word register takes a region in the channel, above the accumulator macros' height, so
+       that its wires to the lanes leave above the pairs.
+     - floorplan check (channel at least 24 um, pair 0's halo in band 0, and its bad case); the
+       congestion figures at the west end in the run record
+     - passes: channel 24.04 um, pair 0 at 59.45 um; west end at most 4.4% of gcells full on M2 and 6.2% on M6 (release 1.5: 4.1%, 8.5%), no overflow
+   * - A2
+     - The requirements ask for a 5:1 outline and 53% starting utilization. At 17,800 um2 the block
+       starts near 63%, and at 54% the die could shrink by only 2%.
+     - serious
+     - None to the plan. The lower outline is the change this release is made for, as the period
+       was for release 1.2, and it goes in the harder direction. Releases 1.0 to 1.5 keep the 53%
+       and 5:1 checks, and release 1.6 is held to the figures that the plan derives.
+     - own utilization check (62.9% within a point) and floorplan check (5.87:1)
+     - passes: 62.86% at the floorplan with the spares; 72.0% at the end
+   * - A3
+     - Release 1.5's frozen table would fail on the outline, the pin shapes and M9 at the new
+       height, and with the pin order alone a north pin moved along its edge or to another layer
+       would pass.
+     - lesser
+     - ``drq_area``'s frozen table keeps only the pin order. The own floorplan check holds every
+       north and south pin's x position, layer and width to release 1.0's final DEF, and every
+       west pin's edge and order.
+     - floorplan check and its bad case (``drain_data[37]`` moved 0.192 um along the edge)
+     - passes: 273 north and 66 south pins equal, 105 west pins in order; the bad case fails
+   * - A4
+     - The 16% cut in horizontal tracks is an average. Across a macro pair M2 and M4 lose 39% and
+       all horizontal signal tracks 29%, where the macro pin hot spots already reached 118% in
+       releases 1.0 and 1.2.
+     - lesser
+     - The plan gives the cut per layer at the pairs, and the outline is judged at global route by
+       the share of full gcells and the overflow at each pair and at the west end, layer by layer,
+       against release 1.5 at the same stage.
+     - congestion figures and map in the run record (``scripts/congestion_map.py``)
+     - passes: no overflow at any pair after the repairs' route; M6 full in 7.5%, 6.4%, 28.4% and 6.2% of the gcells at pairs 0 to 3 (release 1.5: 7.1%, 7.8%, 29.4%, 7.1%)
+   * - A5
+     - A swap judged against the difference between two runs of one layout has a zero bar, since
+       the same layout gives the same power on every run, so release 1.5's 0.013 mW of leakage
+       would keep 22,343 RVT cells.
+     - lesser
+     - The swap is kept only if it saves at least 0.1 mW of logic power on the same routed layout.
+     - ``make area-vt-trial``: sign-off power of the routed layout finished with and without the
+       swap
+     - passes: 17.811 mW without the swap, 17.629 mW with it, so the swap stays (0.182 mW)

@@ -1375,6 +1375,144 @@ The patched synthesis gives 9,984.6 um2 with the macros against release 1.4's 10
 the 84 um2 that the floorplan adds and the 48 spare groups the block starts at about 52.8%, inside
 the 53 +/- 1% that the own check holds.
 
+Area recovery in a shorter outline (release 1.6)
+------------------------------------------------
+
+Release 1.6 is a derivative for chips that can take a lower block. It carries release 1.5's function
+bit for bit (the relu, clip and power patches on a copy of ``rtl/``, ID 0x4452_5102, the same 96
+clock gates and the same locked bench and workload) and lays it out at 937.5 ps in an outline 15%
+smaller, with latency still exactly 9 cycles and release 1.3's spare scheme. The layout starts from
+release 1.5's synthesis (41,304 cells), so no RTL or netlist changes. The sign-off level is
+``drq_area``. Its locked limits are release 1.5's with the die at most 17,800 um2, the block's own
+power at the workload at most 18.6 mW (release 1.5's 17.68 mW and 5% for a denser tree and hold
+repair), FF hold at least +9.2 ps in both modes, and a frozen table that keeps only each pin's edge
+and order against release 1.0's final DEF. Release 1.6 is not a drop-in for releases 1.0 to 1.5,
+and the integration notes say what changes for the chip.
+
+Outline
+~~~~~~~
+
+The length stays 323.136 um, because the array's column span sets it, and only the height falls. At
+the 0.27 um row pitch a die of at most 17,800 um2 allows 204 rows, so the die is 323.136 x 55.08 um
+(17,798 um2). The core keeps its 2.16 um margins, which hold its edge on both the row grid and the
+M4 tracks of the macro pins, so it is 318.816 x 50.76 um (188 rows, 16,183 um2).
+
+===================================  ===============================  ===============================
+Figure                               Release 1.5                      Release 1.6
+===================================  ===============================  ===============================
+Die                                  323.136 x 64.800 um, 20,939 um2  323.136 x 55.080 um, 17,798 um2
+Core                                 318.816 x 60.480 um, 19,282 um2  318.816 x 50.760 um, 16,183 um2
+Cells and macros at the floorplan    10,069 um2 (52.2%)               10,069 um2 (62.2%)
+With the 48 spare groups             10,173 um2 (52.8%)               10,173 um2 (62.9%)
+Placed at the end, with the tree,    about 11,670 um2 (61%)           about 11,650 um2 (72%)
+hold cells and repairs
+===================================  ===============================  ===============================
+
+The own utilization check holds release 1.6 to 62.9% within a point at the stage that adds the
+spare groups, and releases 1.0 to 1.5 to 53%. The floorplan check holds the outline to the
+settings and its ratio to 5.87:1 instead of 5:1.
+
+We depart from the requirements' 5:1 outline and 53% starting utilization on purpose. Staying at
+54% would allow a die only 2% smaller, and the lower outline is the change that this release is
+made for, as the period was for release 1.2. It goes in the harder direction, a denser start in a
+smaller die, and every other target stands (design review, finding A2).
+
+Macros
+~~~~~~
+
+The macros keep their orientations and their places on the south edge. The parameter macro (33.25 x
+46.8 um) stays upright in the south-west corner with its 523 pins on M4 facing east, since turning
+it would set those pins across M4's direction, and it now leaves only six rows above it. The
+accumulator pairs (8.36 x 33.6 um each bank) stay back to back in their lane-pair bands, with about
+15 um of rows above them instead of 25.
+
+The west end has to hold the parameter word register (256 flops), the responder's command copy
+(267), the APB write capture and address (267), the read-back word and APB read data (103) and lane
+0's input register and delay line (256), with the hold cells at the parameter macro's inputs, the
+APB decode and pair 0's loop logic on top. The rows above the parameter macro (57 um2) cannot take
+the word register (93 um2 of flops), so the channel east of the macro widens from 15 um
+(``PARAM_RAM_CHANNEL``) to 24 um, and pair 0 moves east with it to x = 59.45 um, its halo still
+inside band 0 (design review, finding A1). The floorplan check holds the channel to at least 24 um
+and pair 0's halo inside band 0.
+
+The word register gets a placement region in that channel, between the parameter macro's halo and
+pair 0's, from the accumulator macros' top edge (plus halo) to the top of the core: x = 37.57 to
+57.29 um, y = 37.92 to 52.92 um, 296 um2. Its read data runs up the channel on the vertical layers,
+and its wires to the eight lanes leave above the pairs, where M2, M4 and M6 all have tracks. A region
+over the channel's whole height (tried first) sent those wires east over pair 0's macros at low
+rows, where only M6 is free, and M6 over pairs 0 and 1 filled up (run record "Release 1.6: area
+recovery"). The APB logic, the crossings and lane 0's input registers are placed east and south of
+the region.
+
+Pins
+~~~~
+
+The north drain pins and the south writeback pins keep release 1.0's x positions, layers (M5) and
+widths, so the array and the staging buffer connect as before, and their order. The floorplan places
+them by the same rules from the die's width, which has not changed, and the own floorplan check holds
+each one to release 1.0's final DEF to the database unit (design review, finding A3). The 105 west
+pins (APB, clocks, resets, scan) keep release 1.0's order and layers (M4 and M6). Their heights are
+scaled by 55.08/64.8 and each is set on the nearest track of its layer that lies above the pin
+before it and two tracks above the last pin on its layer, which puts them between y = 0.68 and
+54.40 um. As in release 1.0 they reach their logic over the parameter macro on M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches (``flow/pdn.tcl``): M1 and M2 rails, an M5 and M6
+mesh at 5.4 um and an M7 to M9 mesh at 10.8 um. Laid over the lower core, M8 has 10 straps in place
+of 12 and the 59 M9 straps are 50.8 um long instead of 60.5 um, so the same 84 mW comes in through a
+shorter strap set. The static drop must stay within 3% per rail.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in release 1.5, with the gates hung as leaves on their bands' branches and the
+trunk along the strip. Two things change.
+
+* Each macro's clock buffer is a BUFx12f instead of a BUFx4. The BUFx4 took 44 ps at FF to drive a
+  macro's two clock pins, so the macros were clocked 25 to 35 ps after the registers that write them,
+  and their inputs needed 1,551 hold cells.
+* Once the tree is built, the chains take the leaves behind each clock gate one after another
+  (``SCAN_GATE_ORDER``), so that a chain crosses a gate's delay only where it enters or leaves the
+  gate's registers.
+
+The port registers' clock arrival must stay within 5% of the period of their mean at each corner,
+and the gated registers' mean within the tree's skew of the ungated mean. The run record gives both,
+the clock-gating checks and the tree's buffer count and power against release 1.5's 720 buffers and
+4.26 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+The 48 spare groups stay on a 16 by 3 grid, whose rows now lie about 17 um apart, with the same
+kinds and masters and the same rule for the groups pushed off a macro. Every point of the
+standard-cell area must lie within 25 um of a complete group, and the global route demand at every
+group must stay below 100%.
+
+Hold and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair keeps release 1.5's 12 ps margins, and no delay cell may stand ahead of an input port
+buffer (``HOLD_KEEP_PORT_NETS``), which keeps each port buffer on its port net. The hold cells are
+counted by cause on every run, and no class may grow against release 1.5's 3,092 cells without a
+named cause. Release 1.5's threshold voltage swap, with its 60 ps floor at SS on the path through
+every swapped cell, is kept only if it saves at least 0.1 mW of logic power at the workload against
+the same routed layout finished without it (``make area-vt-trial``), because the same layout gives
+the same power on every run (design review, finding A5). SLVT stays at most 35% of the cells.
+
+Routing
+~~~~~~~
+
+Horizontal tracks are what the lower outline takes away. Across the strip they fall by 16%, but
+across a macro pair M2 and M4 exist only in the rows above the macros, 15.0 um instead of 24.7 um
+(39% fewer), and with M6 over the whole height the horizontal signal tracks there fall from about
+2,150 to 1,520 (29% fewer). The parameter words for lanes 2 to 7 and the gather cross the pairs.
+The outline was therefore judged first at global route, layer by layer, against release 1.5 at the
+same stage: the share of gcells that are full and the overflow at the west end and at each pair
+(design review, finding A4). Detailed routing starts only with no overflow left after the repairs'
+route.
+
 Verification
 ------------
 

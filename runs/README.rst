@@ -379,3 +379,68 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,601 (7,798 cells, 3,803 macros)
+   * - Release 1.6, run 1: trial to global route at 323.136 x 55.08 um (record *Release 1.6: area
+       recovery*), then to the final layout
+     - (working tree before c9557b5)
+     - final layout; M6 over pairs 0 to 2 full in 38.6 to 44.7% of gcells; 3,193 hold cells
+     - +36.3 (flow)
+     - 0
+     - +13.9 (flow)
+     - 0
+     - 0
+     - not read
+   * - Release 1.6, run 2: scan order by clock gate
+     - (working tree before c9557b5)
+     - global route, stopped: 3 gcell edges over at the banks 0 of pairs 0 and 2
+     - not read
+     - not read
+     - not read
+     - 3 edges
+     - not run
+     - not read
+   * - Release 1.6, fix 1a: macro clock buffers fed one tree level higher
+     - (working tree before c9557b5)
+     - clock tree, stopped: an unclocked macro pin and 1,096 unconstrained endpoints
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - Release 1.6, run 3: BUFx12f macro clock buffers
+     - (working tree before c9557b5)
+     - global route, stopped: 1 gcell edge over on M6 at pair 0's bank 0
+     - +28.9 (flow, tree)
+     - 0
+     - +12.1 (flow, tree)
+     - 1 edge
+     - not run
+     - not read
+   * - Release 1.6, runs 4 and 5: word register region above the pairs' height; threshold voltage
+       trial
+     - c9557b5
+     - final layout, sign-off power alone 17.80 mW; swap saves 0.184 mW
+     - +22.2 (flow)
+     - 0
+     - +14.3 (flow)
+     - 0
+     - 0
+     - not read
+   * - Release 1.6, run 6: swap on
+     - (working tree before b3c33e9)
+     - sign-off, 29 pass, record open (no row yet); 17.62 mW; views check fails at SS (17.95 ps)
+     - +28.0
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - not read
+   * - Release 1.6, run 7: no delay cell ahead of a port buffer
+     - b3c33e9
+     - sign-off, SIGNOFF PASS (29 checks); 17.63 mW; views check fails at SS (18.09 ps)
+     - +28.7
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 11,588 (7,785 cells, 3,803 macros)
