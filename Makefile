@@ -450,7 +450,8 @@ power-%: $(POWER_START)
 AREA_MAKE = $(MAKE) GRADE=area
 AREA_START = power-synth $(FLOW_DIR)/floorplan.odb
 
-area: $(AREA_START)
+# Release 1.5 goes first, so that a parallel make does not build its sources and synthesis twice at once.
+area: power $(AREA_START)
 	$(AREA_MAKE) all
 
 # Target NAME of release 1.6, such as area-signoff or area-ci
