@@ -448,7 +448,8 @@ power-%: $(POWER_START)
 .PHONY: area
 
 AREA_MAKE = $(MAKE) GRADE=area
-AREA_START = power-synth $(FLOW_DIR)/floorplan.odb
+# The floorplan check holds the pins to release 1.0's final layout and the views check to its abstract.
+AREA_START = power-synth $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/finish.odb $(VIEWS_DIR)/$(DESIGN_TOP).lef
 
 # Release 1.5 goes first, so that a parallel make does not build its sources and synthesis twice at once.
 area: power $(AREA_START)
