@@ -5,16 +5,19 @@ The DRQ slice is delivered as one flat hard macro, ``drq``, for the GEMM core's 
 them sit under each 32 x 32 array, one per eight columns, between the array on the north and the
 writeback staging buffer on the south. These notes list what the integrator needs beyond the
 ports and protocols of the DRQ slice interface. They describe release 1.1, which is release 1.0's
-routed block with one functional ECO, release 1.2, its 1.2 GHz speed grade, and release 1.3, its
-function laid out again at 937.5 ps with spare cells for metal-only fixes. Figures come from the
-sign-off run of release 1.1 (runs/ record *Release 1.1*) unless a line names another run. Releases
-1.2 and 1.3 have sections of their own.
+routed block with one functional ECO, and each later release in a section of its own: release 1.2,
+its 1.2 GHz speed grade, release 1.3, its function laid out again with spare cells, release 1.4, a
+metal-only fix on it, release 1.5, release 1.4's function with clock gates, and release 1.6, release
+1.5's function in a lower outline. Figures come from the sign-off run of release 1.1 (runs/ record
+*Release 1.1*) unless a line names another run.
 
 Releases
 --------
 
-Every release builds from the same checkout, and all six have release 1.0's outline, pins, pin
-order and M9 supply straps. ``make`` builds them in the order of the table.
+Every release builds from the same checkout. Releases 1.0 to 1.5 have release 1.0's outline, pins,
+pin order and M9 supply straps, and each drops into the place of the others. Release 1.6 is lower
+(section Release 1.6) and needs a floorplan of its own. ``make`` builds them in the order of the
+table.
 
 =======  =========  =======  ==================  ============================================
 Release  Level      Commit   Built alone by      Layout and views
@@ -25,6 +28,7 @@ Release  Level      Commit   Built alone by      Layout and views
 1.3      drq_spare  6cd02d4  ``make spare``      ``build/spare/flow``, ``build/spare/views``
 1.4      drq_metal  894f5d1  ``make metal``      ``build/metal/flow``, ``build/metal/views``
 1.5      drq_power  a821076  ``make power``      ``build/power/flow``, ``build/power/views``
+1.6      drq_area   7f1d77e  ``make area``       ``build/area/flow``, ``build/area/views``
 =======  =========  =======  ==================  ============================================
 
 Release 1.0 is the layout of commit c1d497b, whose clean checkout gave the release run, with
@@ -85,6 +89,18 @@ swap after routing (``flow/vt_swap.tcl``). Its sign-off takes the locked limits 
 is commit a821076, whose clean checkout gave its release run (runs/ record *Release 1.5*). An
 earlier release run, of commit 7c4953c, passed too, but its swap stage had left RVT cells on paths
 under the plan's 60 ps floor, so its layout was not released.
+
+Release 1.6 is laid out by ``make GRADE=area``, which reads ``flow/settings_area.mk`` (release 1.5's
+settings and its own) and writes every result under ``build/area``. It starts from release 1.5's
+patched copy of the sources and its synthesized netlist (``build/power/synth/drq.v``), and takes its
+west pins from release 1.0's floorplan, spread over its shorter edge. Its sign-off takes the locked
+limits of ``signoff/drq_area.limits.toml``, whose frozen table keeps only the edge and order of every
+pin against release 1.0's final layout. Release 1.6 is commit 7f1d77e, whose clean checkout
+gave its release run (runs/ record *Release 1.6*). That run rebuilt releases 1.0 to 1.5 to the final
+DEFs of release 1.5's release run by sha256. A first release run, of commit 2472424, had given the
+same layouts and SIGNOFF PASS, but CI of that commit stopped at release 1.6's floorplan check, whose
+make rule did not build the reference layout it reads. Commit 7f1d77e mends that rule, and the
+whole release run was repeated on it.
 
 Release 1.1
 -----------
@@ -506,6 +522,68 @@ A chip that replaces release 1.4 by release 1.5 must take the new netlist, timin
 parasitics and GDS together, and its test program the new chain order. The clock gates need no
 constraint of the chip: their checks are inside the block, and ``scan_en`` opens them.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function, bit for bit, laid out in a lower outline of the same length:
+323.136 x 55.08 um (17,798 um2) against 323.136 x 64.8 um (20,939 um2), 15% smaller. The DRQ slice
+plan, section Area recovery in a shorter outline (release 1.6), gives the floorplan. It is not a
+drop-in for releases 1.0 to 1.5: the chip's floorplan must give the block its own lower site, and
+the west pins and the supply straps have moved. Nothing changes for software, and the figures in
+this section come from release 1.6's release run on commit 7f1d77e (runs/ record *Release
+1.6*).
+
+=============================  ====================================================================
+Item                           Release 1.6 against release 1.5
+=============================  ====================================================================
+Outline                        323.136 x 55.080 um, core (2.16, 2.16) to (320.976, 52.92) um,
+                               16,183 um2. The length and the margins are unchanged.
+North and south pins           unchanged: release 1.0's x positions, layer (M5), widths and order,
+                               on the lower north edge at y = 55.08 um. The array and the staging
+                               buffer connect as before.
+West pins                      the same 105 pins in release 1.0's order and layers (M4 and M6),
+                               between y = 0.68 and 54.40 um instead of 0.78 and 63.95 um. The
+                               clocks enter at y = 26.1 um (``core_clk``) and 26.7 um (``apb_clk``),
+                               the APB pins lie between y = 22.9 and 32.5 um, the resets at 33.0
+                               and 33.9 um, and the scan ports near the corners and at y = 42.1 to
+                               42.5 um. The abstract gives each pin's place.
+Supply straps                  the same layers, widths and pitches. The 59 M9 straps (29 ``VDD``,
+                               30 ``VSS``) keep their x positions and are 50.8 um long; M8 has 10
+                               straps instead of 12.
+Registers, ports, function     unchanged: the ID 0x4452_5102, the 96 clock gates, latency nine
+                               cycles and one row per cycle
+Constraints                    unchanged. ``drq.sdc`` and ``drq_shift.sdc`` time the same ports
+                               with the same budgets.
+Layout, netlist                new from the floorplan on; the netlist is release 1.5's synthesis
+                               with a new tree, scan order, repairs and swap (21,799 RVT cells of
+                               50,220 placed cells, SLVT 0%)
+Timing models, parasitics      new (section Views, and the open item on lanes 0 and 1)
+Spare cells                    48 complete groups on the same 16 by 3 grid, none used, every point
+                               within 14.31 um of one. ``drq_spares.csv`` lists them.
+Scan chains                    new order: 9 chains, the core chains of 1,244 or 1,245 flops taken
+                               by clock gate. A test program for release 1.5 does not fit.
+Power                          the block's own power at the workload 17.63 mW (release 1.5:
+                               17.68 mW), all 84.03 mW (84.09 mW)
+=============================  ====================================================================
+
+Slack at sign-off, in ps (release 1.5 in brackets):
+
+=======  ===============  ===============  ===============  ===============
+Corner   func setup       func hold        shift setup      shift hold
+=======  ===============  ===============  ===============  ===============
+SS       +28.7 (+36.0)    +38.1 (+38.9)    +728.9 (+725.1)  +38.1 (+38.9)
+TT       +177.6 (+187.2)  +22.2 (+22.0)    +798.8 (+796.0)  +22.2 (+22.0)
+FF       +241.1 (+246.5)  +14.1 (+14.0)    +836.5 (+834.5)  +14.1 (+14.0)
+=======  ===============  ===============  ===============  ===============
+
+At the workload the block draws 84.03 mW, of which the clock network takes 4.35 mW, the registers
+9.02 mW, the combinational logic 4.26 mW and the macros 66.41 mW. The static drop is 2.22% on
+``VDD`` (15.5 mV) and 2.04% on ``VSS`` (14.3 mV), against 3%, through the shorter M9 straps.
+
+A chip that moves from release 1.5 to release 1.6 must take the new abstract, netlist, timing
+models, parasitics and GDS together, place the block in a site 55.08 um high, reach the moved west
+pins and the shorter M9 straps, and take the new chain order into its test program.
+
 Outline
 -------
 
@@ -732,10 +810,108 @@ The abstract and the GDS agree with the routed layout: a die of 323.136 x 64.800
 obstructed over the whole block, 29 ``VDD`` and 30 ``VSS`` straps as M9 pins with no obstruction on
 M9, and a label on its layer for every pin in the GDS.
 
+Make targets
+------------
+
+The README lists the main commands. The table below gives every target by release, and two reports
+serve the run records: the congestion map of a global route database (``flow/congestion_dump.tcl``
+with ``CONGESTION_DUMP`` and ``FLOW_INPUT``, then ``scripts/congestion_map.py`` with ``NAME=DUMP``
+pairs and ``--picture``) and the gate, tree and hold-cell report of a stage (``make
+power-gates-STAGE``, with ``GATES_FLOW_DIR`` for another release's flow folder).
+
+=============================  ==================================================================
+Command                        Result
+=============================  ==================================================================
+``make ci``                    The test command: the sign-off's lock, design, bench, coverage and
+                               mutant checks on release 1.0 and on the patched copy of release
+                               1.1, synthesis and the flow through scan stitching with the
+                               floorplan check and its bad case, equivalence of the stitched
+                               netlist, and the early sign-off run on the stitched placement.
+                               Then for release 1.2 the lock, design and bench checks, and the
+                               same flow, checks and early run, and for release 1.3 the lock and
+                               design checks, the same flow, checks and early run, and the spare
+                               check with its bad cases, and for release 1.4 the lock, design and
+                               bench checks and the tapped nets of its connection list on release
+                               1.3's stitched placement, with their bad case, then release 1.5's
+                               gate enables on release 1.4's RTL with their bad case, and its lock,
+                               design and bench checks, flow through scan stitching with the
+                               floorplan and spare checks and their bad cases, equivalence and
+                               early run, and last release 1.6's lock and design checks, flow
+                               through scan stitching with the floorplan (pins included),
+                               utilization and spare checks and their bad cases, equivalence and
+                               early run. A check left open by a ``tool:`` row is started once
+                               more and must pass
+``make ci-checks-bad``         A sign-off report with the mutant check open, which the test
+                               command must not pass
+``make``                       The seven releases, each to GDS, picture and views
+``make eco-all``               Release 1.1 alone, with release 1.0's layout as its start
+``make grade``                 Release 1.2 alone (``make grade-NAME`` runs its target NAME)
+``make spare``                 Release 1.3 alone (``make spare-NAME`` runs its target NAME, such
+                               as ``spare-signoff``)
+``make metal``                 Release 1.4 alone: the patched copy of the sources, its synthesis,
+                               the free tracks around the groups that the fix uses, the
+                               connections on release 1.3's final database, their proof against
+                               the patched RTL, the fix's route, GDS, picture and views
+                               (``make metal-NAME`` runs its target NAME, such as
+                               ``metal-signoff``, ``metal-final-checks``, ``metal-taps`` or
+                               ``metal-check-views``)
+``make power``                 Release 1.5 alone: the patched copy of release 1.4's sources, its
+                               synthesis, the layout with the swap to RVT after routing, GDS,
+                               picture and views (``make power-NAME`` runs its target NAME, such
+                               as ``power-signoff``, ``power-final-checks``, ``power-gates-finish``
+                               or ``power-groups POWER_RUN=FOLDER``)
+``make power-enables``         Release 1.5's gate enables held on every edge of 17 bench runs of
+                               release 1.4's RTL (``power-enables-bad``: an enable that misses a
+                               load, which must fail)
+``make spare-metal-fix``       The practice metal-only fix on release 1.3's routed layout, with its
+                               check of what changed (``spare-metal-fix-check-bad``: a moved cell,
+                               which must fail), ``spare-metal-fix-equiv`` and
+                               ``spare-metal-fix-signoff``; it is no release and not part of ``make``
+``make signoff``               The seven releases, each with its whole sign-off (``--record``), the
+                               project's own checks on its final layout and, from release 1.1 on,
+                               the equivalence of its final netlist
+``make final-checks``,         Scan shift, four-state reset, SLVT, utilization, loop groups and
+``make grade-final-checks``,   the floorplan check on the final layout of release 1.0, 1.2, 1.3,
+``make spare-final-checks``,   1.4 or 1.5, for releases 1.3 and 1.5 the spare check, and for
+``make metal-final-checks``,   release 1.4 the metal-fix check and the spare check against the
+``make power-final-checks``    connection list and
+                               the check of the tapped nets (``final-checks-bad`` and the like:
+                               broken inputs, each of which must fail)
+``make own-checks``,           Scan shift, four-state reset, SLVT, utilization and loop groups of
+``make eco-own-checks``        release 1.0 or 1.1, the ECO's with its floorplan check
+                               (``own-checks-bad`` and the like: broken inputs)
+``make check-views``,          Read-back of the views of release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5,
+``make eco-check-views``,      releases 1.2, 1.3 and 1.5 with their abstracts held to release
+``make grade-check-views``,    1.1's size and pins and release 1.4 to release 1.3's
+``make spare-check-views``,    (``check-views-bad`` and the like: broken views, which must fail)
+``make metal-check-views``,
+``make power-check-views``
+``make area``                  Release 1.6 alone: release 1.5's synthesis laid out in the lower
+                               outline, GDS, picture and views (``make area-NAME`` runs its target
+                               NAME, such as ``area-signoff``, ``area-final-checks``,
+                               ``area-check-views`` or ``area-vt-trial``)
+``make GRADE=area vt-trial``   Release 1.6's threshold voltage trial (the same as
+                               ``make area-vt-trial``)
+=============================  ==================================================================
+
 Open items
 ----------
 
-Releases 1.0 to 1.5 are signed off with the items below open or resting on estimates.
+Releases 1.0 to 1.6 are signed off with the items below open or resting on estimates.
+
+- Release 1.6's slow timing model reads up to 18.09 ps worse than the block on the hold of
+  ``drain_data[1]``, beyond the views check's 15 ps bound, so that check fails for release 1.6 at
+  SS (it passes at FF and on the abstract). The gap is on the safe side and lies only in lanes 0
+  and 1, whose registers share tree branches with the register that the input budgets count from.
+  At ``drain_data[1]`` the model's falling hold arc carries about 24 ps more than any falling path
+  of the block needs, with no clock reconvergence credit in the block's path. Why the model writer
+  gives it was not found, a model written by OpenROAD reads far better than the block and can't
+  stand in, and the bound was not changed (runs/ record *Release 1.6: area recovery*, section
+  Views).
+- Release 1.6 has 2,799 hold cells against release 1.5's 3,092, but two classes grew: ports (48
+  against 31) and other registers (907 against 891). No cause was found for either.
+- Release 1.6 departs from the requirements' 5:1 outline and 53% starting utilization on purpose
+  (design review, A2): it starts at 62.86% in a 5.87:1 outline.
 
 - Release 1.5 has 3,092 hold cells against release 1.3's 2,568 (release 1.0: 1,728). Read by cause
   (runs/ record *Release 1.5: power recovery*), the scan links between clock leaves grew from 151 to

@@ -444,3 +444,26 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,588 (7,785 cells, 3,803 macros)
+   * - Release 1.6, first release run (record *Release 1.6*)
+     - 2472424
+     - SIGNOFF PASS for the seven releases, ``--release`` of release 1.6 passes, bad cases of all
+       seven; 17.63 mW, die 17,798 um2; release 1.6's views check fails at SS (18.09 ps); CI of
+       the commit fails at release 1.6's floorplan check (reference layout not built), so the run
+       was repeated
+     - +28.7
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 11,588 (7,785 cells, 3,803 macros)
+   * - Release 1.6, release run (record *Release 1.6*)
+     - 7f1d77e
+     - SIGNOFF PASS for the seven releases, ``--release`` of release 1.6 passes, bad cases of all
+       seven; the same seven DEFs and figures as the first release run; 17.63 mW, die 17,798 um2;
+       release 1.6's views check fails at SS (18.09 ps)
+     - +28.7
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 11,588 (7,785 cells, 3,803 macros)
