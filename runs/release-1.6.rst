@@ -178,6 +178,6 @@ A clean clone of commit 7f1d77e passed ``.ci/run`` with an empty home folder in 
 It ran release 1.6's lock check, its flow through scan stitching with the floorplan, pin,
 utilization and spare checks and their bad cases (62.86% against 62.9%; 75.54% on the bad
 floorplan), its equivalence and its early sign-off run. The ``BENCH FAIL`` and lockstep mismatch
-lines in its log are those of the lockstep check's bad case, which must fail. No run on an idle
-machine was made of this commit, so the CI time on an idle machine is not measured for release
-1.6.
+lines in its log are those of the lockstep check's bad case, which must fail. A clean clone of
+commit 1290988, which changes only documents after 7f1d77e, passed in 929 s (15 min 29 s) with
+nothing else running.
