@@ -150,8 +150,11 @@ fix's check, and release 1.5's gate enable and lockstep checks. Release 1.6's, i
    Pin reference check fails on its bad input, as it must
 
 The views of releases 1.0 to 1.5 read back within the check's bounds at both corners, as in their
-release runs. Release 1.6's read back at FF and on the abstract, whose 444 signal pins (446 with
-the supplies) are release 1.0's on their edges at the new size, and fail at SS:
+release runs. ``make area-check-views`` stopped at SS, before its FF and abstract parts, so these
+ran afterwards on the same build as ``make area-check-views-timing-fast`` and ``make
+area-check-views-abstract``. Release 1.6's views read back at FF and on the abstract, whose 444
+signal pins (446 with the supplies) are release 1.0's on their edges at the new size, and fail at
+SS:
 
 .. code-block:: text
 
