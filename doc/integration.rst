@@ -900,14 +900,16 @@ Open items
 Releases 1.0 to 1.6 are signed off with the items below open or resting on estimates.
 
 - Release 1.6's slow timing model reads up to 18.09 ps worse than the block on the hold of
-  ``drain_data[1]``, beyond the views check's 15 ps bound, so that check fails for release 1.6 at
-  SS (it passes at FF and on the abstract). The gap is on the safe side and lies only in lanes 0
-  and 1, whose registers share tree branches with the register that the input budgets count from.
-  At ``drain_data[1]`` the model's falling hold arc carries about 24 ps more than any falling path
-  of the block needs, with no clock reconvergence credit in the block's path. Why the model writer
-  gives it was not found, a model written by OpenROAD reads far better than the block and can't
-  stand in, and the bound was not changed (runs/ record *Release 1.6: area recovery*, section
-  Views).
+  ``drain_data[1]``, beyond the views check's 15 ps bound, so that check fails for release 1.6 at SS
+  (it passes at FF, with 10.89 ps, and on the abstract). The gap is on the safe side and lies only
+  in lanes 0 and 1, where the data bit drives both A2 and A3 of the AO32 that loads the deskew
+  register. The layout tool, which writes the model, times those two inputs as switching together
+  and gives the falling output about 16 ps earlier (31.2 ps against 47.8 ps at SS); OpenROAD, which
+  times the block in the check, takes each input alone. The model equals the layout tool's own
+  timing of the block at every ``drain_data`` port. Which timer is nearer the silicon was not
+  measured, since the kit's Liberty has no data for inputs that switch together. At FF the layout
+  tool reads no functional hold endpoint under +12 ps either. The bound was not changed (runs/
+  record *Release 1.6: area recovery*, section Views).
 - Release 1.6 has 2,799 hold cells against release 1.5's 3,092, but two classes grew: ports (48
   against 31) and other registers (907 against 891). No cause was found for either.
 - Release 1.6 departs from the requirements' 5:1 outline and 53% starting utilization on purpose
@@ -963,9 +965,12 @@ Releases 1.0 to 1.6 are signed off with the items below open or resting on estim
   pursued further.
 - The outputs of the hold delay cells reach up to 286 ps of slew at SS against the limit of 320 ps
   (292.2 ps in release 1.2, 8.7% of margin).
-- Some input arcs of the timing models read worse than the block, up to 14.2 ps at SS on the hold
-  of ``drain_data`` in lanes 0 and 1 and 10.2 ps at FF on the setup of ``apb_pwrite`` (section
-  Views). They are on the safe side, and their cause in the model writer was not found.
+- Some input arcs of the timing models read worse than the block, up to 14.2 ps at SS on the hold of
+  ``drain_data`` in lanes 0 and 1 and 10.2 ps at FF on the setup of ``apb_pwrite`` (section Views).
+  They are on the safe side. Those of lanes 0 and 1 have the cause named for release 1.6 above: in
+  lanes 0 and 1 of releases 1.0 to 1.5's final layouts, too, the data bit drives two inputs of one
+  cell (62 of the 64 bits in release 1.2, all 64 in the others). The cause of the APB arcs was not
+  found.
 - Software written for release 1.0 may have left bit 29 of a field word set, which turns ReLU on
   from release 1.1 on. The register map could not change, so software must clear it (section
   Release 1.1).

@@ -467,3 +467,16 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - 0
      - 0
      - 11,588 (7,785 cells, 3,803 macros)
+   * - Release 1.6, probes of the views gap and the hold classes (record *Release 1.6: area
+       recovery*)
+     - 40dba83
+     - no new layout: release 1.6's layout rebuilt by ``make all`` (DEF ee5f32f6) and timed by hand
+       in both timers; the views gap's cause named (the data bit of lanes 0 and 1 on two inputs of
+       one AO32, taken as switching together by the model writer's timer); the hold classes' causes
+       not found
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

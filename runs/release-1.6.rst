@@ -162,8 +162,11 @@ SS:
    PASS: the fast view reads at most 5.0 ps better and 15.0 ps worse than the block in every port group
    PASS: the abstract and the GDS agree with the routed DEF (444 signal pins)
 
-The gap is on the safe side, in lanes 0 and 1 only, and its cause was not found (record *Release
-1.6: area recovery*, section Views). It stays open, with the check unchanged.
+The gap is on the safe side, in lanes 0 and 1 only. Its cause was not found when this record was
+written; a later probe named it (record *Release 1.6: area recovery*, section Views): in those lanes
+the data bit drives two inputs of one AO32, and the layout tool, which writes the model, times the
+two as switching together where OpenROAD, which times the block, takes each alone. It stays open,
+with the check unchanged.
 
 ``make power-gates-finish GATES_FLOW_DIR=build/area/flow`` gave run 7's figures digit for digit
 (2,799 hold cells, 968 tree buffers, gated registers 6.0 ps and 4.1 ps before the ungated mean at

@@ -7,8 +7,9 @@ file mkdir $work
 
 # Largest gap between block and view (ps)
 # A view that reads better than the block would hide a miss at the chip, so that side is held to a
-# few ps. The model writer gives a few input arcs some ps of pessimism whose cause is not found (lanes
-# 0 and 1 of the drain data at hold), so the safe side is only reported up to a wider bound.
+# few ps. The model writer's timer takes two inputs of one cell on one net as switching together,
+# which this timer does not, so where a data bit drives two inputs (lanes 0 and 1 of the drain data)
+# the model's hold arcs read some ps worse. The safe side is therefore only held to a wider bound.
 set tolerance 5.0
 set pessimism_bound 15.0
 
