@@ -911,7 +911,10 @@ Releases 1.0 to 1.6 are signed off with the items below open or resting on estim
   tool reads no functional hold endpoint under +12 ps either. The bound was not changed (runs/
   record *Release 1.6: area recovery*, section Views).
 - Release 1.6 has 2,799 hold cells against release 1.5's 3,092, but two classes grew: ports (48
-  against 31) and other registers (907 against 891). No cause was found for either.
+  against 31) and other registers (907 against 891). No cause was found for either. On the drain
+  inputs the growth came at the global route stage's hold repair, in lanes 1 to 3, whose clocks the
+  global route estimate reads about 6 ps later against the input budgets than the routed layout does
+  (runs/ record *Release 1.6: area recovery*, section Hold cells by cause).
 - Release 1.6 departs from the requirements' 5:1 outline and 53% starting utilization on purpose
   (design review, A2): it starts at 62.86% in a 5.87:1 outline.
 

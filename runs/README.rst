@@ -473,7 +473,8 @@ macros. ``signoff.csv`` holds the figures of the last whole sign-off run, writte
      - no new layout: release 1.6's layout rebuilt by ``make all`` (DEF ee5f32f6) and timed by hand
        in both timers; the views gap's cause named (the data bit of lanes 0 and 1 on two inputs of
        one AO32, taken as switching together by the model writer's timer); the hold classes' causes
-       not found
+       not found, the drain inputs' growth placed at the global route stage's hold repair in lanes 1
+       to 3
      - not run
      - not run
      - not run
