@@ -188,7 +188,7 @@ lines in its log are those of the lockstep check's bad case, which must fail. A 
 commit 1290988, which changes only documents after 7f1d77e, passed in 929 s (15 min 29 s) with
 nothing else running.
 
-In a later session, on another machine (15 cores of a 2.00 GHz Xeon), clean clones passed
+Later, on another machine (15 cores of a 2.00 GHz Xeon), clean clones passed
 ``.ci/run`` in 2,627 s (43 min 47 s, commit efbbd94, beside hand probes of the layout for its first
 12 minutes) and 2,339 s (38 min 59 s, commit 3849bc1, with nothing else running). Both commits
 change only documents and a comment in the views check after 7f1d77e. That misses the 20-minute
