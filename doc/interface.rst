@@ -23,7 +23,7 @@ Parameter        Default  Meaning
 ``SCAN_CHAINS``  9        Scan chains. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``apb_clk``.
 ===============  =======  ==================================================================
 
-Unless a section says otherwise, figures below are for ``LANES`` = 8.
+Figures below hold for both values of ``LANES`` unless a section gives one for ``LANES`` = 4.
 
 Ports
 -----
@@ -70,8 +70,8 @@ Beats
 We treat the array's drain as a shift register that the slice can stop. A beat is transferred at
 every rising edge of ``core_clk`` at which ``drain_ready`` is high, whatever ``drain_valid`` is, and
 the array then presents its next beat. While ``drain_ready`` is low, the array must hold every lane
-and the metadata unchanged. ``drain_ready`` comes straight from a register, so it never depends on
-the inputs of the same cycle.
+and the metadata unchanged, except during a core reset (see Core reset alone). ``drain_ready``
+comes straight from a register, so it never depends on the inputs of the same cycle.
 
 ``drain_valid``, ``drain_row``, ``drain_group``, ``drain_first`` and ``drain_last`` describe the
 element on lane 0. Lane l carries the element that lane 0 carried l beats earlier. A row therefore
@@ -267,8 +267,12 @@ The writeback port is a plain valid and ready port. A beat is transferred at a r
 ``core_clk`` at which both ``wb_valid`` and ``wb_ready`` are high. Once ``wb_valid`` is high it stays
 high, and ``wb_data`` stays unchanged, until the beat is transferred or a core reset drops it. The consumer may raise or drop
 ``wb_ready`` in any cycle, whether ``wb_valid`` is high or not. While ``wb_ready`` stays high, the
-beats of a block come on consecutive cycles, and a block that is already complete follows the one
-before it with no idle cycle.
+beats of a block come on consecutive cycles. If ``wb_ready`` was high in every cycle in which a block
+had a beat on ``wb_data``, the next block follows its last beat with no idle cycle, provided that the
+next block's closing row or marker was taken in at least 13 cycles before that last beat is
+transferred. That is, with the closing row or marker taken in at the edge that ends cycle n and the
+last beat transferred at the edge that ends cycle m, n is at most m - 13. The 13 cycles are the
+latency of 14 cycles from port to port (see Latency) less one.
 
 Blocks and byte order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -338,17 +342,25 @@ Credits count the output storage of 32 row slots, four blocks of eight. Each las
 credit as it is taken in, and a marker takes the missing credits of the block it closes. A block's
 eight credits return when its last beat leaves the block storage, which is a few cycles before that
 beat is transferred. ``drain_ready`` is low in any cycle for which the pool is empty, whatever the
-next beat would carry. With ``wb_ready`` high the credits return in time and never stop the drain.
-With ``wb_ready`` low, the slice takes in last-split rows until all 32 slots are in use, a closed
-partial block counting as eight, and then ``drain_ready`` stays low until the consumer takes beats
-again. When the stall
-is for credits alone, ``drain_ready`` is high again no later than the second cycle after the cycle in
-which the last beat of the oldest waiting block is transferred. Over a long run last-split rows can
-be taken in no faster than the consumer takes beats, because a block is eight rows and ``LANES``
-beats, and a partial block costs as much as a full one.
+next beat would carry. With ``wb_ready`` high and every block closed by its eighth row, the credits
+return in time and never stop the drain. With ``wb_ready`` low, the slice takes in last-split rows
+until all 32 slots are in use, a closed partial block counting as eight, and then ``drain_ready``
+stays low until the consumer takes beats again. When the stall is for credits alone,
+``drain_ready`` is high again no later than the second cycle after the cycle in which the last beat
+of the oldest waiting block is transferred.
 
-STATUS and BLOCKS reads, APB writes of the staging register and the close marker itself never stop
-the drain.
+At ``LANES`` = 4 the oldest block can leave the block storage whole before its first beat is
+transferred. So with ``wb_ready`` low the slice takes in up to 40 row slots (five blocks), and after
+a stall for credits alone ``drain_ready`` is high again no later than the third cycle after the
+cycle in which the last beat of the oldest waiting block is transferred.
+
+Over a long run last-split rows can be taken in no faster than the consumer takes beats, because a
+block is eight rows and ``LANES`` beats, and a partial block costs as much as a full one. Blocks
+that close more often than once every ``LANES`` cycles, for example when markers close blocks of one
+row, therefore empty the pool and stop the drain even with ``wb_ready`` high.
+
+STATUS and BLOCKS reads and APB writes of the staging register never stop the drain, and a close
+marker stops it only through the credits that it takes.
 
 Latency
 -------
@@ -402,8 +414,9 @@ Bits   Name           Meaning
 
 The other bits of STATUS read as zero. BLOCKS counts a block when its last beat is transferred, and a
 block closed by a marker counts like a full one. STATUS and BLOCKS are sampled in the core domain
-while the access is in progress, so they are exact only when the drain is quiet. STATUS reads
-0x0000_2003 on a quiet slice after reset, in release 1.4 too.
+while the access is in progress, so they are exact only when the drain is quiet. A read samples
+the whole register in one ``core_clk`` cycle. STATUS reads 0x0000_2003 on a quiet slice after
+reset, in release 1.4 too.
 
 Clip flag
 ~~~~~~~~~
@@ -426,16 +439,16 @@ not clip. Each clip sets ``clipped``, and the bit stays set until one of these c
 - A core reset. An APB reset does not clear the bit.
 
 A last-split row leaves stage S8 at the edge that ends cycle n + 9 when lane ``LANES`` - 1 of the row
-is transferred at the edge that ends cycle n (see "Latency"), and the bit is set two cycles later. The
-cycle in which a STATUS read samples the bit cannot be seen at the ports, so the bit is specified by
-this rule, which a bench can check:
+is transferred at the edge that ends cycle n (see "Latency"), and the bit is set two cycles later. A
+row clips at the edge at which it leaves S8. The cycle in which a STATUS read samples the bit cannot
+be seen at the ports, so the bit is specified by this rule, which a bench can check:
 
 - Every clip is returned by the STATUS read that is in progress when its row leaves S8, or by the
   next STATUS read. A read is issued in its setup phase (``apb_psel`` high and ``apb_penable`` low)
   and is in progress from then to the cycle in which ``apb_pready`` completes it.
 - A STATUS read returns the bit set only if some row clipped after the previous STATUS read was
   issued. For the first STATUS read after a core reset, the row must have clipped after the reset
-  took effect.
+  took effect. A read that an APB reset cuts short is not the previous read in this rule.
 
 The rule allows a clip during a read to be returned by that read and by the next one too.
 
@@ -484,7 +497,10 @@ flops. Both clocks must run while either reset is asserted. ``core_rst_n`` must 
 two ``core_clk`` cycles and ``apb_rst_n`` for at least two ``apb_clk`` cycles. The ``core_clk``
 period must be at most a quarter of the ``apb_clk`` period. At power-up both resets must be held
 low together for at least four ``apb_clk`` cycles, because the core-side half of the APB handshake
-takes its reset from the APB domain and must have been reset before the core domain starts.
+takes its reset from the APB domain and must have been reset before the core domain starts, and
+they can then be released in either order. After power-up the two resets can overlap or follow each
+other closely, and each then has the effect that it has alone. ``apb_clk`` can stop while no APB
+access is in progress and neither reset is asserted.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -492,7 +508,8 @@ Core reset alone
 A core reset takes effect at most three ``core_clk`` edges after ``core_rst_n`` falls, and from then
 until it ends:
 
-- ``drain_ready`` and ``wb_valid`` are low, and ``wb_ready`` is ignored.
+- ``drain_ready`` and ``wb_valid`` are low, and ``wb_ready`` and the drain inputs are ignored, so
+  the array need not hold its beat.
 - Every row and marker in the deskew and pipeline is dropped, including rows whose first lanes were
   transferred before the reset and whose later lanes come after it.
 - Every block in the output storage is dropped, full or partial, and so is a block of which some
@@ -519,7 +536,8 @@ effect. The word never holds a mix. The reset takes effect at most two ``apb_clk
 ``apb_rst_n`` falls. From then until two ``apb_clk`` edges after ``apb_rst_n`` rises, no access
 completes, so ``apb_pready`` is low in every access phase. Outside access phases its value has no
 meaning, as in any APB3 slave. An access that starts in the first cycle after the reset waits with
-``apb_pready`` low until the domain has left reset, and then completes normally.
+``apb_pready`` low until the domain has left reset, and then completes normally, with at most
+three wait states more than the Responses table gives.
 
 Scan and test ports
 -------------------
@@ -578,4 +596,4 @@ Requests that can meet on one address or resource, with the outcome of each. Whe
    * - First drain beat after a core reset
      - Taken in normally in the first cycle in which ``drain_ready`` is high.
    * - First APB access after an APB reset
-     - Waits until the APB domain leaves reset, then completes normally.
+     - As under APB reset alone.

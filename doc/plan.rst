@@ -143,6 +143,14 @@ storage, beat 0 reaches the port F = 4 edges after the block's last row entered 
 register. The gather runs along the south side of the strip to the
 writeback pins in the middle of the south edge. ``wb_ready`` is taken into a skid register, so the
 read-out sees it one cycle late and the skid register keeps the one beat that is already on its way.
+The read issue register moves only when the read-out advances, and the lane read, pair gather, skid
+and output registers all stall together on the skid register. At ``LANES`` = 4 a whole block fits in
+those registers, so the issue register can be empty when a stall begins, and a block that completes
+during the stall is issued only when the stall ends. At ``LANES`` = 8 the same happens only when
+``wb_ready`` was low while a block's later beats were on the port. This is the cause of the
+conditions on the no-idle-cycle rule and of the ``LANES`` = 4 figures in the DRQ slice interface,
+sections Handshake and Throughput. No beat is lost or reordered, and the sustained rate with
+``wb_ready`` high is the same.
 
 Tile sequencer
 ~~~~~~~~~~~~~~
@@ -288,15 +296,18 @@ So a credit is reused 27 cycles after it was taken, and rows 0 to 26 all need cr
 before any come back. The pool must hold at least 27. Storage comes in whole blocks of eight, so
 three blocks (24) are too few, and four blocks give P = 32 with five credits to spare. From then on
 each block returns its eight credits eight cycles after the one before, exactly as fast as new rows
-take them, so the pool never runs dry while ``wb_ready`` stays high. The spare credits also cover a
-further register in the gather or the ready path if the layout needs one.
+take them, so the pool never runs dry while ``wb_ready`` stays high and every block closes on its
+eighth row. The spare credits also cover a further register in the gather or the ready path if the
+layout needs one.
 
 A close marker keeps credits equal to storage. A block closed after n rows still fills one block
 buffer, so the marker takes its 8 - n missing credits as it enters S0, and the block returns eight
 like any other. The count cannot go below zero on a marker, because the pool is a whole number of
 blocks. With k closed blocks waiting and an open block holding n rows (n at least 1), the open block
 needs a buffer of its own, so k is at most 3 and the pool holds 32 - 8k - n, which is at least
-8 - n. A marker on an empty open block takes nothing.
+8 - n. A marker on an empty open block takes nothing. A block closed early still takes ``LANES``
+cycles to leave, so blocks closed more often than once every ``LANES`` cycles empty the pool even
+with ``wb_ready`` high.
 
 Clocks and resets
 -----------------
@@ -490,8 +501,8 @@ Power
 ~~~~~
 
 The standard-cell rails run on M1 and M2 along every row. Above them a lower mesh of vertical M5
-and horizontal M6 straps at a pitch of 5.4 um ties the rails together, and an upper mesh of M7
-(21.6 um pitch), M8 and M9 (both 10.8 um) carries the current down from the block's supply pins,
+and horizontal M6 straps at a pitch of 5.4 um ties the rails together, and an upper mesh of M7, M8
+and M9, all at a pitch of 10.8 um, carries the current down from the block's supply pins,
 which are the M9 straps themselves. The integrator therefore feeds every part of the strip from
 above, and the static drop stays local.
 
@@ -501,7 +512,7 @@ Layer    Direction   Width (um)   Pitch      Role
 M1, M2   horizontal  0.018        row        cell rails
 M5       vertical    0.12         5.4        lower mesh, and over the macros to their M4 pins
 M6       horizontal  0.288        5.4        lower mesh
-M7       vertical    0.544        21.6       upper mesh
+M7       vertical    0.544        10.8       upper mesh
 M8       horizontal  1.6          10.8       upper mesh
 M9       vertical    1.6          10.8       supply pins
 =======  ==========  ===========  =========  ================================
@@ -510,8 +521,8 @@ Over each macro the M5 straps drop vias onto the macro's M4 supply pins, with th
 as placement. The vias between the upper layers use a cut pitch that the design rules accept
 (0.078 um from M6 to M8, 0.114 um from M8 to M9). For the IR analysis each accumulator macro draws
 2.0 mW and the parameter macro 0.4 mW, with the cells' power from the workload run, against the
-limit of 3% per rail. With M9 at 21.6 um, as first built, the drop was 3.49% on VDD and 3.25% on
-VSS at band 0's bank 1, and M9 was brought to the 10.8 um pitch of M8.
+limit of 3% per rail. The drop is largest at the macro pairs, and the M7 pitch of 10.8 um is what
+keeps it under 3% there.
 
 The sign-off adds those 16.4 mW to the power that the macros' typical Liberty models give (50.0 mW),
 so the analysis runs at 90.47 mW in both releases: 5.7 mW of clock, 13.9 mW of flops, 4.5 mW of
