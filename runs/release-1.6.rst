@@ -193,3 +193,8 @@ Later, on another machine (15 cores of a 2.00 GHz Xeon), clean clones passed
 12 minutes) and 2,339 s (38 min 59 s, commit 3849bc1, with nothing else running). Both commits
 change only documents and a comment in the views check after 7f1d77e. That misses the 20-minute
 aim; why the run took so much longer on that machine was not traced.
+
+On a third machine (15 cores of an AMD EPYC), a clean clone of commit 9f41403, whose changes after
+7f1d77e are documents only, passed ``.ci/run`` with an empty home folder in 646 s (10 min 46 s)
+with nothing else running. The same test command therefore takes between 11 and 39 minutes with the
+machine.
