@@ -268,8 +268,8 @@ The writeback port is a plain valid and ready port. A beat is transferred at a r
 high, and ``wb_data`` stays unchanged, until the beat is transferred or a core reset drops it. The consumer may raise or drop
 ``wb_ready`` in any cycle, whether ``wb_valid`` is high or not. While ``wb_ready`` stays high, the
 beats of a block come on consecutive cycles. If ``wb_ready`` was high in every cycle in which a block
-had a beat on ``wb_data``, the next block follows its last beat with no idle cycle, provided that the
-next block's closing row or marker was taken in at least 13 cycles before that last beat is
+had a beat on ``wb_data``, the next block follows that block's last beat with no idle cycle, provided
+that the next block's closing row or marker was taken in at least 13 cycles before that last beat is
 transferred. That is, with the closing row or marker taken in at the edge that ends cycle n and the
 last beat transferred at the edge that ends cycle m, n is at most m - 13. The 13 cycles are the
 latency of 14 cycles from port to port (see Latency) less one.
@@ -497,8 +497,8 @@ flops. Both clocks must run while either reset is asserted. ``core_rst_n`` must 
 two ``core_clk`` cycles and ``apb_rst_n`` for at least two ``apb_clk`` cycles. The ``core_clk``
 period must be at most a quarter of the ``apb_clk`` period. At power-up both resets must be held
 low together for at least four ``apb_clk`` cycles, because the core-side half of the APB handshake
-takes its reset from the APB domain and must have been reset before the core domain starts, and
-they can then be released in either order. After power-up the two resets can overlap or follow each
+takes its reset from the APB domain and must have been reset before the core domain starts. The two
+resets can then be released in either order. After power-up the two resets can overlap or follow each
 other closely, and each then has the effect that it has alone. ``apb_clk`` can stop while no APB
 access is in progress and neither reset is asserted.
 

@@ -305,9 +305,7 @@ buffer, so the marker takes its 8 - n missing credits as it enters S0, and the b
 like any other. The count cannot go below zero on a marker, because the pool is a whole number of
 blocks. With k closed blocks waiting and an open block holding n rows (n at least 1), the open block
 needs a buffer of its own, so k is at most 3 and the pool holds 32 - 8k - n, which is at least
-8 - n. A marker on an empty open block takes nothing. A block closed early still takes ``LANES``
-cycles to leave, so blocks closed more often than once every ``LANES`` cycles empty the pool even
-with ``wb_ready`` high.
+8 - n. A marker on an empty open block takes nothing.
 
 Clocks and resets
 -----------------
